@@ -24,11 +24,12 @@ stay in the build folder and are not kept.
      - the requantizer's carry-save partial products, and the top's cell count
    * - Placement of both levels (``placement.rst``)
      - 5ee13d0 to this record's last commit
-     - both levels placed at full size; the top placed fourteen times, its long wires
+     - both levels placed at full size; the top placed seventeen times, its long wires
        fixed by copies of static settings and of the reset, crossing registers, and
        registers held in place during placement, its judging fixed by the tiles'
        clock latency under ideal clocks and setup repair in the stage (-272.1 ps to
-       no endpoint missing)
+       no endpoint missing); the scan enable buffered, and the middle channel kept
+       free of cells under a soft blockage (global route overflow 39,982 to 6,513)
    * - Tile clock tree: clock gates at the pins and the scan order
        (``tile_clock_tree.rst``)
      - 1a30406
@@ -59,3 +60,11 @@ stay in the build folder and are not kept.
      - the top's registers on five taps of the trunk, each balanced to the tiles'
        registers; buffers ahead of early clock gates; a requantizer's own clock
        gates; the input registers' lead at 75 ps
+   * - Top clock tree: gates on taps of their own, and the west band's source
+       (``top_clock_tree_fourth.rst``)
+     - c9273df and later
+     - each region's clock gates on a tap of their own; north, south and west bands
+       split; the input registers' leaves cut in two directions; the west band fed
+       from the trunk's centre (late by up to 67 ps) rather than its root (60 ps of
+       derate on paths into the array); global route of the tree overflowed at the
+       middle channel

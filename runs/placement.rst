@@ -234,6 +234,63 @@ placement wires. The top has 43,197 cells at synthesis (7,733 flops, 105 clock
 gates), and the placed design is 53% of the core. The picture
 ``sca_top_place.png`` is the fourteenth placement.
 
+Fifteenth to seventeenth placements
+-----------------------------------
+
+Three changes to the placement stage (``flow/sca_top/place.tcl``), each from a
+finding of the tree or of a global route (run record "Top clock tree: gates on taps
+of their own, and the west band's source"):
+
+* The scan enable and test mode are freed from their case analysis while the design
+  is repaired, as the tile's flow does: held constant, the scan enable had stayed one
+  net of 7,848 pins, which the global router reported as such.
+* The result buffer's ``patch_sent`` register, which takes ``res_ready`` and feeds the
+  job control, is held at the result port's valid register: the placer had drawn it
+  300 um toward the job control, and ``res_ready`` missed its budget by 53.4 ps after
+  the tree.
+* A soft placement blockage covers the channel between the two rows of tiles, and the
+  global placement is routability-driven. With the channel open, the dispatcher's and
+  the compaction's registers sat in it, and global route overflowed at its west
+  mouth (39,982 in all, on the fifteenth placement's tree).
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - changes
+     - worst setup (ps)
+     - total negative (ps)
+     - global route, 3 congestion iterations
+   * - fifteenth
+     - scan enable repaired, ``patch_sent`` held
+     - -48.6 (a requantizer's sum, ``level_4_reg`` to ``total``)
+     - -77.0
+     - total overflow 39,982 after the tree
+   * - sixteenth
+     - every channel under a soft blockage, routability-driven
+     - -519.9 (a reset copy into the drain's tags)
+     - -22,709.0
+     - not run
+   * - seventeenth
+     - the middle channel only under a soft blockage, routability-driven
+     - 0.0
+     - 0.0
+     - total overflow 6,513 before the tree
+
+On the sixteenth, with the channels between the columns blocked as well, nets that
+cross the array between the two bands had no place for a repeater, and a copy of the
+reset took about 1.2 ns of wire. The seventeenth keeps those channels open and ends
+with no endpoint missing; its placement took 45 minutes on 8 threads (about 20 without
+the routability mode). Its global route before the tree (``global_route
+-congestion_iterations 3 -allow_congestion``, 40 s) overflows almost only (6,356 of
+6,511 in the congestion report) on edges without capacity: 28 nets whose repeaters,
+from the repair's buffering every 100 um along a straight line, sit in the channels
+between the columns and at the array's edges on either side of a tile, so that the
+straight route crosses the tile, where only M7 is free. The router has to take them
+round; the stage's own global route, with 50 congestion iterations and repair, had
+not finished on this placement's tree when this record was written. The dispatcher's and the compaction's registers now sit in the
+channels between the columns (448 clock sinks inside the array's outline).
+
 What was not checked
 --------------------
 

@@ -113,12 +113,15 @@ proc remove_unloaded_clock_buffers {} {
 proc build_capture_tree {name flops source_net root_x root_y tag lead reference_pins} {
   set step [ord::microns_to_dbu 100.0]
   set root [clock_buffer ${name}_root BUFx12f_ASAP7_75t_$tag $root_x $root_y $source_net]
-  set leaves [equal_parts [sort_by $flops x] [expr {([llength $flops] + 15) / 16}]]
+  # Each branch takes a quarter of the flops by x and cuts them by y into
+  # leaves of about 16. Leaves cut by x alone spanned the west band's height
+  # at the top, and a leaf's wire then took 37 ps and 149 ps of slew.
   set branch_count 0
   set leaf_count 0
-  foreach branch [equal_parts $leaves 4] {
-    if {![llength $branch]} continue
-    lassign [centre_of [concat {*}$branch]] x y
+  foreach strip [equal_parts [sort_by $flops x] 4] {
+    if {![llength $strip]} continue
+    set branch [equal_parts [sort_by $strip y] [expr {([llength $strip] + 15) / 16}]]
+    lassign [centre_of $strip] x y
     incr branch_count
     set wire [clock_wire ${name}_wire_$branch_count BUFx12f_ASAP7_75t_$tag $root_x $root_y $x $y $step $root]
     set branch_net [clock_buffer ${name}_branch_$branch_count BUFx12f_ASAP7_75t_$tag $x $y $wire]

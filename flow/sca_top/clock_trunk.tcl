@@ -156,11 +156,10 @@ proc clock_net_sinks {net} {
 # against the rest: after the second build one gate of the result port was
 # clocked 213 ps before the registers' mean. Buffers go in ahead of each
 # clock gate of clk whose registers arrive more than tolerance ps before the
-# mean of the top's clk registers, in rounds, each sized by the delay that a
-# buffer added in the last.
-proc balance_clock_gates {master tolerance} {
+# target (ps), in rounds, each sized by the delay that a buffer added in the
+# last.
+proc balance_clock_gates {master tolerance target} {
   set block [ord::get_db_block]
-  set top_pins [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered]
   set clk_pins [clk_register_pins]
   set branches {}
   foreach gate [clock_gates] {
@@ -172,7 +171,6 @@ proc balance_clock_gates {master tolerance} {
   set step 20.0
   set added 0
   for {set round 1} {$round <= 4} {incr round} {
-    set target [mean_late_arrival $top_pins]
     set early {}
     foreach branch $branches {
       lassign $branch gate pins
@@ -181,7 +179,7 @@ proc balance_clock_gates {master tolerance} {
         lappend early [list $gate $pins [expr {min(12, int(round($lag / $step)))}] $lag]
       }
     }
-    puts [format "clock gates: round %d, %d of %d gated branches more than %.0f ps before the mean of %.1f ps" \
+    puts [format "clock gates: round %d, %d of %d gated branches more than %.0f ps before %.1f ps" \
       $round [llength $early] [llength $branches] $tolerance $target]
     if {![llength $early]} break
     set moved 0.0

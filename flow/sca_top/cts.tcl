@@ -44,64 +44,103 @@ foreach net [$block getNets] {
 # The top's own clk sinks hang on taps of the trunk, one for each region
 # around the array, so that each subtree starts near its registers: from a
 # single tap at the array's centre, the tree to the registers at the die's
-# west and east edges took about 430 ps after the centre. The west region
-# (the ingest and the activation and weight macros) hangs on the trunk's
-# root, and the north and south bands, the channels inside the array and
-# the east region (the result port and its macros) on the centre. From the
-# bands' splits, 100 ps after the centre, the bands' trees reached their
-# registers 40 to 45 ps after the tiles' registers. Each tap's driver sits at the middle of its sinks, reached over a
-# repeated wire from its trunk buffer.
+# west and east edges took about 430 ps after the centre. Every tap is fed
+# from the trunk's centre over a repeated wire to the middle of its sinks.
+# Fed from the trunk's root, the west band's registers shared only the root
+# with the rest, and the 5% derate on each side's own path cost about 60 ps
+# on paths between the west band and the array (14th placement, slot entry
+# to credit, -119.0 ps after the tree; 15th placement, -114.2 ps); fed from the
+# centre, they come up to 67 ps after the tiles' registers, with nothing to
+# take out. The north and south bands are split at the array's middle: one
+# tap each over the band's 440 um came about 22 ps after the tiles' registers
+# with nothing to take out. The west band is split at the array's
+# mid-height.
 set tiles [instances_of sca_tile *]
 set array_left [[[lindex $tiles 0] getBBox] xMin]
 set array_right [[[lindex $tiles 3] getBBox] xMax]
+set array_middle [expr {([[[lindex $tiles 1] getBBox] xMax] + [[[lindex $tiles 2] getBBox] xMin]) / 2}]
 set array_top [[[lindex $tiles 0] getBBox] yMax]
 set array_bottom [[[lindex $tiles 4] getBBox] yMin]
-set tap_sources {west clk_trunk_root north clk_trunk_centre south clk_trunk_centre
-                 centre clk_trunk_centre east clk_trunk_centre}
+set array_height_middle [expr {([[[lindex $tiles 4] getBBox] yMax] + [[[lindex $tiles 0] getBBox] yMin]) / 2}]
+set regions {west_north west_south north_west north_east south_west south_east centre east}
 set clk_net [[$block findBTerm clk] getNet]
 set region_pins [dict create]
+set region_gates [dict create]
 foreach iterm [$clk_net getITerms] {
   if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clk_trunk_root"} continue
   lassign [instance_centre [$iterm getInst]] x y
+  set half [expr {$x < $array_middle ? "west" : "east"}]
   if {$x < $array_left} {
-    set region west
+    set region [expr {$y < $array_height_middle ? "west_south" : "west_north"}]
   } elseif {$x > $array_right} {
     set region east
   } elseif {$y > $array_top} {
-    set region north
+    set region north_$half
   } elseif {$y < $array_bottom} {
-    set region south
+    set region south_$half
   } else {
     set region centre
   }
-  dict lappend region_pins $region $iterm
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    dict lappend region_gates $region $iterm
+  } else {
+    dict lappend region_pins $region $iterm
+  }
 }
+
+# CLOCK GATES' TAPS
+# A clock gate on a tap's net is a leaf of the tap's tree, and its registers
+# then came behind the gate and a tree of their own, up to 125 ps after the
+# tap's registers (14th placement). Each region's gates hang on a tap of
+# their own with a shallow tree, fed from the same wire as the registers' tap,
+# and the early ones are delayed to the tiles' registers below.
+set source_inst [$block findInst clk_trunk_centre]
+lassign [instance_centre $source_inst] source_x source_y
+set source_net [[$source_inst findITerm Y] getNet]
 set tap_nets {}
-foreach {region source} $tap_sources {
-  if {![dict exists $region_pins $region]} continue
-  set pins [dict get $region_pins $region]
+set gate_nets {}
+foreach region $regions {
+  set pins {}
+  set gates {}
+  if {[dict exists $region_pins $region]} {
+    set pins [dict get $region_pins $region]
+  }
+  if {[dict exists $region_gates $region]} {
+    set gates [dict get $region_gates $region]
+  }
+  if {![llength $pins] && ![llength $gates]} continue
   set insts {}
-  foreach iterm $pins {
+  foreach iterm [concat $pins $gates] {
     lappend insts [$iterm getInst]
   }
   lassign [centre_of $insts] x y
-  set source_inst [$block findInst $source]
-  lassign [instance_centre $source_inst] source_x source_y
   set wire [clock_wire clk_top_${region}_wire BUFx16f_ASAP7_75t_$tag $source_x $source_y $x $y \
-    [dbu 100.0] [[$source_inst findITerm Y] getNet]]
-  set tap_net [clock_buffer clk_top_${region}_tap BUFx16f_ASAP7_75t_$tag $x $y $wire]
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $tap_net
+    [dbu 100.0] $source_net]
+  foreach kind {tap gates} sinks [list $pins $gates] {
+    if {![llength $sinks]} continue
+    set insts {}
+    foreach iterm $sinks {
+      lappend insts [$iterm getInst]
+    }
+    lassign [centre_of $insts] sink_x sink_y
+    set net [clock_buffer clk_top_${region}_$kind BUFx16f_ASAP7_75t_$tag $sink_x $sink_y $wire]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    if {$kind eq "tap"} {
+      lappend tap_nets [$net getName]
+    } else {
+      lappend gate_nets [$net getName]
+    }
   }
-  lappend tap_nets [$tap_net getName]
-  puts [format "clock taps: %s, %d sinks at %.1f %.1f um, from %s" $region [llength $pins] \
-    [microns $x] [microns $y] $source]
+  puts [format "clock taps: %s, %d registers and %d clock gates around %.1f %.1f um, from %s" $region \
+    [llength $pins] [llength $gates] [microns $x] [microns $y] [$source_inst getName]]
 }
 
 # Every net that the tree builder may buffer: the tap, hclk, and the outputs
 # of the clock gates on either.
-set tree_nets [concat $tap_nets [list [[[$block findBTerm hclk] getNet] getName]]]
+set tree_nets [concat $tap_nets $gate_nets [list [[[$block findBTerm hclk] getNet] getName]]]
 foreach gate [clock_gates] {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
@@ -121,8 +160,10 @@ estimate_parasitics -placement
 balance_top_taps $tap_nets $tile_register_latency BUFx4_ASAP7_75t_$tag
 
 # GATED BRANCHES
-# The clock gates' branches go to the mean of the top's registers.
-puts "clock gates: [balance_clock_gates BUFx4_ASAP7_75t_$tag 15.0] delay buffers ahead of gates"
+# The clock gates' branches go to the tiles' registers, as the taps do.
+puts "clock gates: [balance_clock_gates BUFx4_ASAP7_75t_$tag 15.0 \
+  [expr {[mean_late_arrival [get_pins -of_objects [get_cells -filter "ref_name == sca_tile" *] \
+  -filter "name == clk"]] + $tile_register_latency}]] delay buffers ahead of gates"
 
 # INPUT REGISTERS
 # The inputs' hold budget counts from the registers' mean clock arrival. The

@@ -30,6 +30,23 @@ set die [$block getDieArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 
+# MIDDLE CHANNEL
+# The channel between the two rows of tiles carries the clock trunk and
+# power, as the plan's floorplan has it. Left open, it took the
+# dispatcher's and the compaction's registers (481 clock sinks), whose nets
+# then had to leave it over the tiles, where only M7 is free: global route
+# (15th placement) ended with a total overflow of 39,982, most at the west
+# mouth of the channel. A soft blockage keeps the global placer out; the legalizer
+# may still put a repair or clock buffer there. The channels between the
+# columns stay open: with them blocked as well (16th placement), nets that
+# cross the array between the bands had no place for a repeater, and a
+# reset copy took about 1.2 ns of wire (-519.9 ps).
+set tiles [instances_of sca_tile *]
+set blockage [odb::dbBlockage_create $block [[[lindex $tiles 0] getBBox] xMin] \
+  [[[lindex $tiles 4] getBBox] yMax] [[[lindex $tiles 3] getBBox] xMax] [[[lindex $tiles 0] getBBox] yMin]]
+$blockage setSoft
+puts "middle channel: soft placement blockage"
+
 # PLACEMENT WITHOUT PINS
 # A first placement ignores the pins, so that the pin placer can order each
 # interface's pins along its edge by where their registers went.
@@ -239,6 +256,19 @@ foreach port_name {act_ready wgt_ready res_valid} {
   }
 }
 
+# The result buffer's patch_sent register takes res_ready and feeds the job
+# control. The placer drew it to the job control, 300 um from the pin, and
+# res_ready then missed its budget by 53.4 ps after the tree (14th
+# placement). It is held at the result port's valid register.
+set box [[lindex [[$block findBTerm res_valid] getBPins] 0] getBBox]
+set x [expr {min(max([microns [$box xCenter]], 8.0), $die_width - 8.0)}]
+set y [expr {min(max([microns [$box yCenter]], 8.0), $die_height - 8.0)}]
+set sent_flops [flops_named {patch_sent$_*}]
+if {[llength $sent_flops] != 1} {
+  error "expected one patch_sent register, found [llength $sent_flops]"
+}
+lappend held_flops {*}[hold_flops $sent_flops $x $y]
+
 # WEIGHT READ DATA
 # The weight banks' read data is selected and registered beside the banks,
 # and crosses the die in the next cycle. The placer drew that register
@@ -282,8 +312,10 @@ lappend held_flops {*}[hold_flops $job_flops $job_x $job_y]
 puts [format "job settings: %d registers held at %.1f %.1f um" [llength $job_flops] $job_x $job_y]
 
 # GLOBAL PLACEMENT
-# Macros and tiles stay where the floorplan put them.
-global_placement -timing_driven -density $place_density
+# Macros and tiles stay where the floorplan put them. The placement is also
+# routability-driven: the dispatcher's and the compaction's cells crowd the
+# array's west end, where global route overflowed (15th placement).
+global_placement -timing_driven -routability_driven -density $place_density
 foreach inst $sync_flops {
   $inst setPlacementStatus PLACED
 }
@@ -313,9 +345,14 @@ foreach port_name [concat [list $scan_enable test_mode] [port_bits $scan_input_p
     -location [list [microns [$box xCenter]] [microns [$box yCenter]]]
 }
 
-# The tile chains' scan nets cross the die, and are split every 100 um.
+# The tile chains' scan nets cross the die, and are split every 100 um. The
+# scan enable and test mode are freed from their case analysis meanwhile, so
+# that their nets are buffered like any other: held constant, the scan
+# enable stayed one net of 7,848 pins (14th placement).
 estimate_parasitics -placement
+unset_case_analysis [get_ports [list $scan_enable test_mode]]
 repair_design -max_wire_length 100
+set_case_analysis 0 [get_ports [list $scan_enable test_mode]]
 
 # SETUP REPAIR
 # Sizing and buffering at the slow corner with placement wires, before the
