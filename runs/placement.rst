@@ -280,7 +280,7 @@ of their own, and the west band's source"):
 On the sixteenth, with the channels between the columns blocked as well, nets that
 cross the array between the two bands had no place for a repeater, and a copy of the
 reset took about 1.2 ns of wire. The seventeenth keeps those channels open and ends
-with no endpoint missing; its placement took 45 minutes on 8 threads (about 20 without
+with no endpoint missing; its placement took 45 minutes on 4 threads (about 20 without
 the routability mode). Its global route before the tree (``global_route
 -congestion_iterations 3 -allow_congestion``, 40 s) overflows almost only (6,356 of
 6,511 in the congestion report) on edges without capacity: 28 nets whose repeaters,

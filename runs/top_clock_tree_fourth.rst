@@ -1,9 +1,8 @@
 Top clock tree: gates on taps of their own, and the west band's source
 =====================================================================
 
-The top's tree was built again six times (by hand, ``flow/sca_top/cts.tcl`` at 4 and 8
-threads, ``TILE_VIEWS`` the routed tile's views of the layout built from commit
-d13a78a). Times are at the slow corner with placement wires and the clock wires
+The top's tree was built again six times (by hand, ``flow/sca_top/cts.tcl`` at its
+4 threads, on the routed tile's views of the layout built from commit d13a78a). Times are at the slow corner with placement wires and the clock wires
 estimated as M5; "after repair" is the end of the stage: design repair, setup repair,
 then hold repair with setup misses allowed. The starting point is the fourteenth
 placement's tree (run record "Top clock tree: taps by region and gated branches"):
