@@ -66,5 +66,6 @@ stay in the build folder and are not kept.
      - each region's clock gates on a tap of their own; north, south and west bands
        split; the input registers' leaves cut in two directions; the west band fed
        from the trunk's centre (late by up to 67 ps) rather than its root (60 ps of
-       derate on paths into the array); global route of the tree overflowed at the
-       middle channel
+       derate on paths into the array); the ports' control registers off the input
+       tree (-104.4 to -20.0 ps after repair); global route of the tree overflowed
+       at the middle channel

@@ -1,7 +1,7 @@
 Top clock tree: gates on taps of their own, and the west band's source
 =====================================================================
 
-The top's tree was built again six times (by hand, ``flow/sca_top/cts.tcl`` at its
+The top's tree was built again seven times (by hand, ``flow/sca_top/cts.tcl`` at its
 4 threads, on the routed tile's views of the layout built from commit d13a78a). Times are at the slow corner with placement wires and the clock wires
 estimated as M5; "after repair" is the end of the stage: design repair, setup repair,
 then hold repair with setup misses allowed. The starting point is the fourteenth
@@ -88,13 +88,27 @@ Results
      - -561.6 ps
      - 4,472
 
-Worst hold after repair was between +2.0 and +7.5 ps in every build. The last build
-is the committed script on the committed placement; with the middle channel kept
-free, the west band holds more of the dispatcher's registers (1,029 against 784) and
+   * - control registers off the input tree
+     - 17th
+     - centre
+     - as the previous build
+     - 127
+     - -20.0 ps (dispatcher slot entry to push register)
+     - -150.2 ps
+     - 4,490
+
+Worst hold after repair was between +2.0 and +7.5 ps in every build. The last two
+builds are on the committed placement, the last with the committed script. With the
+middle channel kept free, the west band holds more of the dispatcher's registers (1,029 against 784) and
 both its taps come about 70 ps after the tiles' registers. Every path that misses by
 more than 23 ps starts at the activation port's first-flag register ``beat_first``,
 an input register clocked ahead of the mean, through hold buffers into the west
-band's registers. ``sca_top_cts.png`` is this build: the middle channel holds only the
+band's registers. The last build takes the ports' control registers (valid, first,
+phase, bank: 6 of 262) off the input registers' tree, so that they hang on their
+region's tap with the ingest state that they feed, and only the 256 data registers
+lead the mean; their own inputs then take the hold buffers. Setup after repair is
+-20.0 ps (total -150.2 ps), all from the dispatcher's slot entries into push
+registers and a credit. ``sca_top_cts.png`` is this build: the middle channel holds only the
 job's setting registers (held at their mean from the first placement, which lies
 there) and the clock, and the dispatcher's and the compaction's cells sit in the
 channels between the first three columns.

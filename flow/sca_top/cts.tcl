@@ -173,10 +173,23 @@ puts "clock gates: [balance_clock_gates BUFx4_ASAP7_75t_$tag 15.0 \
 # at SS (-123 ps on the weight port after the first tree). The lead is 75 ps:
 # with 25 ps, the tree's own spread (leaf wires of up to 40 ps) left some of
 # them after the mean, and 16 hold buffers on a weight input cost 141 ps of
-# setup (third build). The ports' setup budgets leave room for it.
+# setup (third build). The ports' setup budgets leave room for it. Only the
+# data registers take the lead: the ports' control registers (valid, first,
+# phase, bank) feed the ingest's own state in the west band, and clocked
+# ahead of it they needed hold buffers there (six on the activation port's
+# first flag, which then missed setup into act_ready by 104.4 ps on the
+# seventeenth placement). They stay on their region's tap, and their own
+# inputs take the hold buffers.
 set reference_pins [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered]
 lassign [[$block findInst clk_trunk_centre] getLocation] centre_x centre_y
-build_capture_tree clk_inputs [input_capture_flops {act_* wgt_*}] \
+set capture_flops {}
+foreach flop [input_capture_flops {act_* wgt_*}] {
+  if {[string match {u_*_ingest.beat_data*} [$flop getName]]} {
+    lappend capture_flops $flop
+  }
+}
+puts "clk_inputs: [llength $capture_flops] data registers of the activation and weight ports"
+build_capture_tree clk_inputs $capture_flops \
   [[[$block findInst clk_trunk_centre] findITerm Y] getNet] $centre_x [expr {$centre_y - [dbu 1.08]}] \
   $tag 75 $reference_pins
 

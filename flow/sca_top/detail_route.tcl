@@ -1,7 +1,7 @@
 source flow/common/checks.tcl
 source flow/sca_top/settings.tcl
 source flow/sca_top/libraries.tcl
-set_thread_count $threads
+set_thread_count $route_threads
 
 read_top_lef
 read_db $build/route/sca_top_global.odb

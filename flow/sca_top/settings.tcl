@@ -1,5 +1,8 @@
 set level sca_top
 set threads 4
+# Detailed routing is most of the run and scales with threads; 8 leave room
+# for another run of 4 beside it.
+set route_threads 8
 
 # FLOORPLAN
 # Utilization counts cells, taps, tiles and macros over the core on the final
