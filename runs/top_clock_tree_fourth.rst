@@ -164,6 +164,19 @@ fourteenth placement's tree had not finished after an hour in the maze router an
 was stopped. The placement now keeps its cells out of the middle channel (run record
 "Placement of both levels").
 
+On the last build, the same 3-iteration probe (1 min 13 s) ends with a total overflow
+of 6,376, all on the horizontal layers (M2 4,546, M4 1,601, M6 229), 9.1% of the
+resources used. The stage's own global route (``flow/sca_top/route.tcl``, 50
+congestion iterations) was still in its extra iterations at the 27th, 35 minutes
+after it began routing, when this record was written. The overflow in the probes is
+on nets whose two ends lie on either side of a tile at the same height (for example
+a repeater from the repair's buffering every 100 um at the array's west edge, and its
+load in the channel between the first two columns); the way round a tile 132 um tall
+leaves the net's bounding box far behind, which is the likely reason that the
+iterations do not clear it (not confirmed in the router). The fix belongs to
+placement: no cell in the channels between the columns whose nets run west or east
+across a tile, and no repeater on a straight line across one.
+
 What was not checked
 --------------------
 
