@@ -69,3 +69,9 @@ stay in the build folder and are not kept.
        derate on paths into the array); the ports' control registers off the input
        tree (-104.4 to -20.0 ps after repair); global route of the tree overflowed
        at the middle channel
+   * - Top global route: nets across tiles, and the job registers
+       (``top_global_route.rst``)
+     - this record's commit
+     - the route stage moves the repeaters of nets that would cross a tile sideways
+       or from bottom to top into the channels; the eighteenth placement holds the
+       job's scale and shift registers in the north band; probe overflow 6,376 to 1

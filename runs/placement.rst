@@ -291,6 +291,18 @@ round; the stage's own global route, with 50 congestion iterations and repair, h
 not finished on this placement's tree when this record was written. The dispatcher's and the compaction's registers now sit in the
 channels between the columns (448 clock sinks inside the array's outline).
 
+Eighteenth placement
+--------------------
+
+The job's scale and shift registers (168) are held in the north band above the
+array's middle, beside the register port, and the other 23 setting registers where
+the seventeenth held all 191. Held in the middle channel, they and the
+configuration registers beside them had left global route 34 tracks short where
+that channel meets the column channel. The placement meets with ideal clocks
+(0.0 ps); with all 191 in the north band, a trial missed by 176.9 ps at
+``act_ready``. Run record "Top global route: nets across tiles, and the job
+registers".
+
 What was not checked
 --------------------
 

@@ -297,19 +297,32 @@ puts [format "credits: %d pop_return registers held at %.1f %.1f um" [llength $p
 # START loads the job's settings into one register group behind one clock
 # gate. The placer spread those registers toward their far consumers, over
 # 634 um and both bands, so that the gate's branch arrived from 698 to 888 ps
-# after the tree. They are held together where the first placement put
-# their mean; the requantizers and the other far users read them through
-# copies of their own.
+# after the tree. The channels, patches, ReLU and bank registers are held
+# together where the first placement put the mean of all the settings; the
+# activation port's compare logic reads them. The scale and shift registers
+# (168) feed only the requantizers' own two-stage copies, and are held in the
+# north band above the array's middle, beside the register port: held with
+# the others in the middle channel, they and the configuration registers
+# beside them left global route 34 tracks short where that channel meets the
+# column channel (17th placement's tree).
 set job_flops {}
-foreach name {job_channels job_patches job_relu job_weight_bank job_scale job_shift} {
+foreach name {job_channels job_patches job_relu job_weight_bank} {
   lappend job_flops {*}[flops_named $name*]
 }
-if {[llength $job_flops] != 191} {
-  error "expected the job's 191 setting registers, found [llength $job_flops]"
+set scale_flops {}
+foreach name {job_scale job_shift} {
+  lappend scale_flops {*}[flops_named $name*]
 }
-lassign [centre_um $job_flops] job_x job_y
+if {[llength $job_flops] + [llength $scale_flops] != 191} {
+  error "expected the job's 191 setting registers, found [expr {[llength $job_flops] + [llength $scale_flops]}]"
+}
+lassign [centre_um [concat $job_flops $scale_flops]] job_x job_y
 lappend held_flops {*}[hold_flops $job_flops $job_x $job_y]
 puts [format "job settings: %d registers held at %.1f %.1f um" [llength $job_flops] $job_x $job_y]
+set scale_x $centre_x
+set scale_y [expr {$array_top + 0.25 * ($die_height - $array_top)}]
+lappend held_flops {*}[hold_flops $scale_flops $scale_x $scale_y]
+puts [format "job settings: %d scale and shift registers held at %.1f %.1f um" [llength $scale_flops] $scale_x $scale_y]
 
 # GLOBAL PLACEMENT
 # Macros and tiles stay where the floorplan put them. The placement is also

@@ -16,7 +16,7 @@ $(eval $(call content_stamp,$(TOP)/stamps/pdn,flow/sca_top/pdn.tcl $(TOP_COMMON)
 $(eval $(call content_stamp,$(TOP)/stamps/place,flow/sca_top/place.tcl flow/sca_top/scan.tcl flow/sca_top/func.sdc $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP)/stamps/cts,flow/sca_top/cts.tcl flow/sca_top/clock_trunk.tcl flow/common/clock_tree.tcl flow/sca_top/scan.tcl \
   flow/sca_top/func.sdc $(TOP_COMMON)))
-$(eval $(call content_stamp,$(TOP)/stamps/route,flow/sca_top/route.tcl flow/sca_top/func.sdc $(TOP_COMMON)))
+$(eval $(call content_stamp,$(TOP)/stamps/route,flow/sca_top/route.tcl flow/sca_top/detours.tcl flow/sca_top/func.sdc $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP)/stamps/detail,flow/sca_top/detail_route.tcl flow/sca_top/func.sdc $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP)/stamps/eco,flow/common/eco.tcl flow/common/extract.tcl flow/sca_top/func.sdc \
   $(TOP_COMMON)))

@@ -1,0 +1,149 @@
+Top global route: nets across tiles, and the job registers
+=========================================================
+
+The top's signal layers are M2 to M7. The tiles' views block M1 to M6, so over a
+tile only M7 is free, and M7 is vertical: a net can reach the far side of a tile
+only along the channels. The runs below are global routes of the top's tree on the
+seventeenth placement (run record "Top clock tree: gates on taps of their own, and
+the west band's source"), built by hand with the committed scripts at 4 threads
+on the routed tile's views. Probes route with 3 congestion iterations and
+``-allow_congestion``; the stage itself routes with 50 and stops on any overflow.
+
+Nets across tiles
+-----------------
+
+The probe of the committed tree ended with a total overflow of 6,376 (M2 4,546,
+M4 1,601, M6 229). Of the 241 nets in the congestion report, 28 carried 227 cells
+of overflow each, a whole tile's width: each ran straight over a tile at the
+height of its pins. Every one joined two repeaters, one at the array's west or
+east edge (x 100.9 or 663.2 um) and one in a channel between the columns
+(x 239, 380 or 526 um), at nearly the same height within a row of tiles::
+
+    net22381  wire22419 BUFx12f (100.9, 261.9) -> _44277_ INVx1 (239.1, 261.1)
+    net20479  wire20516 BUFx16f (663.2, 263.5) -> wire20517 BUFx6f (526.4, 265.1)
+    net14490  wire21518 BUFx12f (242.6, 122.9) -> place14490 BUFx3 (381.1, 131.8)
+
+Design repair had put the repeaters on the straight line between driver and load,
+and legalization had moved each off the tile to its nearest edge. Such a net has
+no route inside its bounding box, and the global router's maze search did not
+leave it. The route stage now looks for every net whose pins all lie within a row
+of tiles, on either side of a whole tile, and moves the repeater at one end to the
+channel or band nearest it (``flow/sca_top/detours.tcl``); the moved repeater's
+two nets then each have an L-shaped route along free channels. On the committed
+tree it moved 30 repeaters, found no net left across a tile in its second pass,
+and legalization moved no cell more than 1 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - total overflow
+     - M2
+     - M4
+     - M6
+   * - committed tree
+     - 6,376
+     - 4,546
+     - 1,601
+     - 229
+   * - repeaters moved off the tiles' rows
+     - 34
+     - 12
+     - 14
+     - 8
+
+The job registers
+-----------------
+
+The 34 that remained lie in 29 cells of the middle channel between x 355 and
+376 um, each over by one or two tracks (capacity 18 to 24, horizontal). That is
+where the channel meets the column channel at the array's middle: the job's 191
+setting registers are held at their mean from the first placement (351, 193 um),
+and the register port's 191 configuration registers were placed beside them in
+the column channel (x 350 to 400, y 150 to 300 um). The configuration nets, the
+settings' nets and the trunk all run east and west through the 10 um of channel.
+
+The stage's own route (50 congestion iterations, then the router relaxing the
+trunk's non-default rule to clear overflow) had not cleared it after 1 h 40 min,
+and was stopped. A trial that kept the middle channel's M2 and M3 tracks in a
+region adjustment made it worse (total 877), since the adjustment removed
+capacity rather than restoring it, and is not in the flow.
+
+The job's scale and shift registers (168 of 191) feed only the requantizers'
+settings registers, which copy them in two stages because they hold still through
+a job. A placement with all 191 held in the north band above the array's middle
+missed by 176.9 ps at ``act_ready``: the activation port's compare logic, which
+reads the job's channels and patches, followed them north, 350 um from its port.
+The eighteenth placement (the committed ``flow/sca_top/place.tcl``) holds the
+channels, patches, ReLU and bank registers (23) where the seventeenth held all
+191, and the scale and shift registers in the north band at (382.3, 341.6 um),
+beside the register port. The configuration registers followed them north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - job registers
+     - setup, ideal clocks
+     - setup after the tree's repair
+     - hold buffers
+   * - 17th
+     - 191 at (351.3, 194.7 um)
+     - 0.0 ps
+     - -20.0 ps (total -150.2 ps)
+     - 4,490
+   * - trial
+     - 191 at (382.3, 341.6 um)
+     - -176.9 ps (``act_ready``)
+     - not built
+     -
+   * - 18th
+     - 23 at (351.3, 194.7 um), 168 at (382.3, 341.6 um)
+     - 0.0 ps
+     - -39.0 ps (total -219.7 ps)
+     - 4,958
+
+On the eighteenth placement's tree, at the slow corner with placement wires and
+clock wires estimated as M5, the tiles' registers are at 669.0 ps from the ``clk``
+port and the taps' registers at 662.5 to 730.7 ps (means; the west band's two taps
+730.7 and 691.9 ps). After that tree, the worst setup paths are ``act_ready``
+from ``beat_first`` (-39.0 ps), the weight read data from ``read_bank``
+(-20.3 ps) and ``res_ready`` into the result buffer's clock gates (-16.2 ps).
+
+Nets over a tile from bottom to top
+-----------------------------------
+
+On the eighteenth placement's tree, with the repeaters moved as above, the probe
+ended at 459, all on two nets, 229 cells each, in one column over a tile: a
+repeater in the middle channel and one in the north band, both within the tile's
+width. Over the tile such a net has only M7, and the router ran it up a column
+with no capacity left and did not move it. Moving one end to the side of the row
+where the net's other pins were made a third net of the same kind (a tile's pin
+on its top edge to a repeater moved into the middle channel, 230). The stage now
+moves the repeater of such a net sideways, at its height, to the nearest channel
+between the columns or beyond the array's edge (29 repeaters in all, of which 5
+for nets over a tile). The probe then ended with a total overflow of 1 (one cell,
+a clock net and one other), against 6,376 on the committed tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe (3 congestion iterations)
+     - nets across tiles moved
+     - total overflow
+   * - 17th placement's tree, as committed
+     - none
+     - 6,376
+   * - 17th, repeaters off the tiles' rows
+     - 30
+     - 34
+   * - 18th, repeaters off the tiles' rows
+     - 24
+     - 459
+   * - 18th, as the stage now does it
+     - 24 sideways, 5 over a tile
+     - 1
+
+Not checked: why the router gives some columns over the tiles no M7 capacity
+(the M7 straps are 0.544 um wide every 5.4 um, and the overflow columns lie between
+them). The router's own report, not a per-layer capacity map, was read.
