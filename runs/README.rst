@@ -71,7 +71,8 @@ stay in the build folder and are not kept.
        at the middle channel
    * - Top global route: nets across tiles, and the job registers
        (``top_global_route.rst``)
-     - this record's commit
+     - 0fbd39f
      - the route stage moves the repeaters of nets that would cross a tile sideways
        or from bottom to top into the channels; the eighteenth placement holds the
-       job's scale and shift registers in the north band; probe overflow 6,376 to 1
+       job's scale and shift registers in the north band; probe overflow 6,376 to 1,
+       one cell under an M7 strap that the stage's own route did not clear

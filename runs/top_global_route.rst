@@ -144,6 +144,29 @@ a clock net and one other), against 6,376 on the committed tree.
      - 24 sideways, 5 over a tile
      - 1
 
+The stage's own global route
+----------------------------
+
+The committed route stage then ran on the eighteenth placement's tree (by hand,
+``flow/sca_top/route.tcl`` at its 4 threads). Pin access took about 15 minutes, and
+the detour moved the same 29 repeaters and left no net across a tile. Global route
+ran its 50 congestion iterations without clearing the overflow, then relaxed the
+non-default rule of the trunk's branch to tile 4 (``clk_tile_4_out``) and started
+another round; it was still routing when this record was committed, and the top
+was not detail-routed. A probe with the stage's own timing setup (both corners,
+propagated clocks) ends at 1, as the plain probe did, in one cell of the north band
+above the channel between tiles 2 and 3::
+
+    srcs: net:_00947_ net:clknet_3_4_0_clk_top_north_east_tap_out
+    comment: capacity:1 usage:2 overflow:1
+    bbox = (527.2500, 330.0300) - (527.8200, 330.6000)
+
+That column lies under an M7 strap (527.308 to 527.852 um), where the rails' via
+stacks leave little vertical room, and both nets have pins in it: a clock buffer of
+the north-east tap (527.7, 330.5 um) and an inverter on a weight loader's scan path
+(527.5, 331.0 um). Moving such cells out from under the straps is the next fix; it
+has not been tried.
+
 Not checked: why the router gives some columns over the tiles no M7 capacity
 (the M7 straps are 0.544 um wide every 5.4 um, and the overflow columns lie between
 them). The router's own report, not a per-layer capacity map, was read.
