@@ -164,8 +164,11 @@ above the channel between tiles 2 and 3::
 That column lies under an M7 strap (527.308 to 527.852 um), where the rails' via
 stacks leave little vertical room, and both nets have pins in it: a clock buffer of
 the north-east tap (527.7, 330.5 um) and an inverter on a weight loader's scan path
-(527.5, 331.0 um). Moving such cells out from under the straps is the next fix; it
-has not been tried.
+(527.5, 331.0 um). In a probe that moved only that inverter 1.6 um west, out from
+under the strap, and legalized, global route ended with no overflow (total 0,
+3 congestion iterations). The stage does not yet do this: a step that reads a first
+route's congestion report and moves the cells under its overflowing cells is the
+next change, and the stage's own route has not run with it.
 
 Not checked: why the router gives some columns over the tiles no M7 capacity
 (the M7 straps are 0.544 um wide every 5.4 um, and the overflow columns lie between
