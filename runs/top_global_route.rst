@@ -164,11 +164,20 @@ above the channel between tiles 2 and 3::
 That column lies under an M7 strap (527.308 to 527.852 um), where the rails' via
 stacks leave little vertical room, and both nets have pins in it: a clock buffer of
 the north-east tap (527.7, 330.5 um) and an inverter on a weight loader's scan path
-(527.5, 331.0 um). In a probe that moved only that inverter 1.6 um west, out from
-under the strap, and legalized, global route ended with no overflow (total 0,
-3 congestion iterations). The stage does not yet do this: a step that reads a first
-route's congestion report and moves the cells under its overflowing cells is the
-next change, and the stage's own route has not run with it.
+(527.5, 331.0 um). A probe that moved only that inverter 1.6 um west, out from
+under the strap, ended with no overflow, but it read neither the libraries nor the
+constraints, so the router found no clock net and gave the tree no non-default rule
+(demand 1,838,528 against 1,874,281), and the same probe without the move also
+ended at 0. The move is therefore not shown to clear the cell. A trial route step
+in the stage, run that way, reported 0 while the stage's own route, with the
+clocks, again went into its extra iterations; the step was taken out again and is
+not in the flow.
+
+Probes compared here did not all see the clocks: the probes of the seventeenth
+placement's tree before the repeaters were moved (6,376) read no libraries and found
+no clock net; those with the repeaters moved (34, 459, 1) read the slow libraries
+and the constraints and found 1,401 to 1,409 clock nets. The 28 nets across tiles
+carried 6,356 of the 6,376 on their own, whatever the clocks.
 
 Not checked: why the router gives some columns over the tiles no M7 capacity
 (the M7 straps are 0.544 um wide every 5.4 um, and the overflow columns lie between
