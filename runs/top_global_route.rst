@@ -182,3 +182,62 @@ carried 6,356 of the 6,376 on their own, whatever the clocks.
 Not checked: why the router gives some columns over the tiles no M7 capacity
 (the M7 straps are 0.544 um wide every 5.4 um, and the overflow columns lie between
 them). The router's own report, not a per-layer capacity map, was read.
+
+M5's reserve and the pin access ahead of global route
+-----------------------------------------------------
+
+Two causes were found for the stage's overflow, one for the probe's last cell and
+one for what only the stage saw. Probes below ran on the eighteenth placement's
+tree with the repeaters moved as the stage moves them, read the slow libraries and
+the constraints with propagated clocks (1,409 clock nets), and routed with 3
+congestion iterations and ``-allow_congestion``.
+
+* M5's reserve. The last cell lies under an M7 strap. The grid joins the M2 rails
+  to the M7 straps, and the via stacks at every rail leave M3 and M5 about one
+  vertical track in each gcell under a strap; the reserve of a tenth on M5 took
+  that track. With M5 at 0 (``flow/sca_top/settings.tcl``) the probe ended at 0,
+  as it did with M7 at 0 as well; M5 then carries 6% of its capacity. The router
+  took the non-default rule off one clock net (``clknet_0__37811_``, a clock gate's
+  root in the east band) in both.
+* Pin access. The stage ran ``pin_access`` ahead of global route; the probes did
+  not. A probe that did, with the stage's two corners, ended at 25 in 12 cells,
+  all along the south edge of the bottom row of tiles (y 54.2 to 55.3 um), on the
+  tiles' pins and on the trunk's branches to tiles 4 to 7, and the router took the
+  non-default rule off those four branches and one more clock net. The bottom row
+  is mirrored, and its tiles' edge at y 54.54 um lies 0.18 um below a gcell row's
+  edge (54.72 um), so the pins' access points fall in a gcell row wholly inside the
+  tile, with no horizontal capacity and three vertical tracks a gcell. The stage
+  now routes globally without pin access, and detailed routing finds its own
+  access points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route on the eighteenth placement's tree
+     - M5 reserve
+     - pin access first
+     - total overflow
+   * - probe
+     - 0.10
+     - no
+     - 1 (one cell under an M7 strap)
+   * - probe
+     - 0
+     - no
+     - 0
+   * - probe, the stage's setup
+     - 0
+     - yes
+     - 25 (12 cells on the bottom row's south edge)
+   * - stage, 50 iterations (stopped)
+     - 0.10
+     - yes
+     - not cleared after 31 iterations
+   * - stage, 10 iterations (stopped)
+     - 0
+     - yes
+     - not cleared; trunk branches to tiles 4 to 7 relaxed one by one
+   * - stage as committed, 10 iterations
+     - 0
+     - no
+     - 0, no non-default rule relaxed, 2 min 35 s

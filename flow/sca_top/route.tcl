@@ -33,8 +33,16 @@ check_placement -verbose
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
+# No pin access ahead of global route: its access points put the pins on the
+# bottom-row tiles' south edges into the first gcell row inside the tile
+# (the gcell rows cross that edge 0.18 um inside it), where the tile leaves
+# no horizontal capacity and three vertical tracks a gcell, and the route
+# overflowed there (25 in 12 cells, probe with the stage's setup and 3
+# iterations). Without them the same probe ended at 0, and detailed routing
+# finds its own access points. A probe cleared its overflow within three
+# iterations, after the router took the non-default rule off one clock net;
+# ten bound a failing stage's time.
+global_route -congestion_iterations 10 -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # REPAIR AT GLOBAL ROUTE
 # Hold was repaired after the tree. Hold repair here updates the global

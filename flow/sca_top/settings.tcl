@@ -66,8 +66,12 @@ set clock_layers M4-M7
 
 # Capacity held back from global routing, by layer, more on the crowded lower
 # layers (as in the tile). Over the tiles only M7 is free, so it keeps nearly
-# all of its capacity.
-set route_adjustments {M2 0.50 M3 0.40 M4 0.20 M5 0.10 M6 0.10 M7 0.05}
+# all of its capacity. M5 keeps all of it: under each M7 strap the rails'
+# via stacks leave M3 and M5 about one vertical track a gcell, and a reserve
+# of a tenth took that last track, so that two nets with pins under a strap
+# overflowed there (one cell left on the eighteenth placement's tree; none
+# with M5 at 0, where M5 carries 6% of its capacity).
+set route_adjustments {M2 0.50 M3 0.40 M4 0.20 M5 0.0 M6 0.10 M7 0.05}
 
 # SCAN
 # Chains 0 to 31 run through the tiles, 32 to 34 through the top's clk flops
