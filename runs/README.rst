@@ -71,8 +71,11 @@ stay in the build folder and are not kept.
        at the middle channel
    * - Top global route: nets across tiles, and the job registers
        (``top_global_route.rst``)
-     - 0fbd39f
+     - 0fbd39f, b6cf8c2
      - the route stage moves the repeaters of nets that would cross a tile sideways
        or from bottom to top into the channels; the eighteenth placement holds the
        job's scale and shift registers in the north band; probe overflow 6,376 to 1,
-       one cell under an M7 strap that the stage's own route did not clear
+       one cell under an M7 strap; M5 without a reserve and no pin access ahead of
+       global route (whose access points put the bottom row's tile pins in a gcell
+       row inside the tile): the stage's global route ends with no overflow,
+       +3.1 ps setup and -17.6 ps hold after repair

@@ -7,7 +7,12 @@ if {$level eq "sca_top"} {
 } else {
   set build build/$level
 }
-set_thread_count [expr {[info exists threads] ? $threads : 8}]
+# The ECO's detailed route takes the level's routing threads.
+if {[info exists route_threads]} {
+  set_thread_count $route_threads
+} else {
+  set_thread_count [expr {[info exists threads] ? $threads : 8}]
+}
 
 # DESIGN
 if {$level eq "sca_top"} {
