@@ -241,3 +241,12 @@ congestion iterations and ``-allow_congestion``.
      - 0
      - no
      - 0, no non-default rule relaxed, 2 min 35 s
+
+On the stage's global-routed database (commit b6cf8c2), read at the slow corner
+alone with global-route wires and propagated clocks, the tiles' clock pins are at
+484.0 to 494.1 ps from the ``clk`` port, so with the tile's own 125.8 ps the tiles'
+registers are at about 610 to 620 ps, and the top's 7,312 ``clk`` registers at
+652.2 ps (mean; 552.8 to 730.4 ps), against the 595 ps budget. At that corner alone
+the worst setup slack is -10.8 ps and the worst hold slack +13.0 ps. The own
+utilization check reads 53.4% of the 289,864 um2 core (56,925 cells, 7.1% SLVT),
+over the plan's 53%, before the ECO's hold buffers.
