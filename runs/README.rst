@@ -79,3 +79,8 @@ stay in the build folder and are not kept.
        global route (whose access points put the bottom row's tile pins in a gcell
        row inside the tile): the stage's global route ends with no overflow,
        +3.1 ps setup and -17.6 ps hold after repair
+   * - Top detailed route: first run (``top_detail_route.rst``)
+     - b6cf8c2
+     - stopped unfinished after 4 h 20 min: 18,947 violations after the 0th
+       iteration, 64 after the 7th (M4 and M5 rect-only, spacing), the 8th
+       (stubborn tiles) over 35 minutes; the stage now bounds its iterations
