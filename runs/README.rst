@@ -81,6 +81,7 @@ stay in the build folder and are not kept.
        +3.1 ps setup and -17.6 ps hold after repair
    * - Top detailed route: first run (``top_detail_route.rst``)
      - b6cf8c2
-     - stopped unfinished after 4 h 20 min: 18,947 violations after the 0th
-       iteration, 64 after the 7th (M4 and M5 rect-only, spacing), the 8th
-       (stubborn tiles) over 35 minutes; the stage now bounds its iterations
+     - stopped unfinished after 4 h 25 min: 18,947 violations after the 0th
+       iteration, 64 after the 7th (M4 and M5 rect-only, spacing), 57 after the
+       8th to 10th, 35 minutes for each stubborn-tiles iteration; the stage now
+       bounds its iterations

@@ -19,8 +19,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # A bounded search: on the eighteenth placement's tree the 0th to 7th
 # iterations took 3 h 35 min at 8 threads, after 8 min of pin access, and
 # left 64 violations (M4 and M5 rect-only, and spacing); the 8th, the first
-# on stubborn tiles, ran over 35 minutes and had fixed five at 90%, with 56
-# more allowed. Whether an end of 8 runs the 8th is read from the next
+# on stubborn tiles, took 35 minutes and left 57, and the 9th and 10th fixed
+# none, with 53 more allowed. Whether an end of 8 runs the 8th is read from the next
 # run's log. What is left is the ECO's to fix, once the report shows where
 # it lies.
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 8 -or_seed 1 -verbose 1
