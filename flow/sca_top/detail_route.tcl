@@ -15,6 +15,26 @@ set_platform_parasitics
 set_platform_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# THE TRUNK'S RULE ON M4 AND M5
+# M4 and M5 take only the widths of their width table (24, 120, 216 nm and
+# up) and rectangles only (RECTONLY). The trunk's rule from the tree stage
+# widened its wires there to 48 nm, so wherever such a wire met a 24 nm via
+# landing or pin, or narrowed near a pin, its shape was no rectangle: the
+# first detailed route kept 27 rect-only violations on M4 and 24 on M5 from
+# its 3rd iteration on, on a trunk of 22 nets that the global route laid
+# mostly on M4 and M5 (their guides; eight of them end on the tiles' 24 nm M5
+# clock pins). On M4 and M5 the trunk keeps the double spacing and takes the
+# layer's own width; on M6 and M7 it keeps double width and spacing.
+set block [ord::get_db_block]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+  error "the trunk's non-default rule clock_trunk is missing"
+}
+foreach name {M4 M5} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  [$trunk_rule getLayerRule $layer] setWidth [$layer getWidth]
+}
+
 # DETAILED ROUTE
 # A bounded search: on the eighteenth placement's tree the 0th to 7th
 # iterations took 3 h 35 min at 8 threads, after 8 min of pin access, and
@@ -22,8 +42,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # on stubborn tiles, took 35 minutes and left 57, and the 9th and 10th fixed
 # none, with 53 more allowed. Whether an end of 8 runs the 8th is read from the next
 # run's log. What is left is the ECO's to fix, once the report shows where
-# it lies.
-detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 8 -or_seed 1 -verbose 1
+# it lies. A report after every iteration shows where the violations lie
+# even if a run is stopped.
+detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 -or_seed 1 -verbose 1
 check_antennas -report_file $build/reports/antennas.rpt
 
 write_db $build/route/sca_top_unfilled.odb
