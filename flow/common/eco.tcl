@@ -55,10 +55,38 @@ proc report_slack {label} {
   return [list $setup $hold]
 }
 
+# NETS LEFT IN VIOLATION
+# Nets that the detailed route left in a violation lose their wires with the
+# nets that the repair touches, and are routed again. Supply nets keep theirs.
+proc violating_nets {report} {
+  if {![file exists $report]} {
+    error "no detailed-route violation report at $report"
+  }
+  set names [dict create]
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        error "violation report names net $name, which the design lacks"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        dict set names $name 1
+      }
+    }
+  }
+  close $file
+  return [dict keys $names]
+}
+set violating [violating_nets $build/reports/route_drc.rpt]
+puts "eco: [llength $violating] nets left in violation by the detailed route"
+
 read_extracted $build/route/$level.odb $build/eco/${level}_routed.spef
 lassign [report_slack routed] setup hold
 
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0 && $hold >= 0 && [llength $violating] == 0} {
   puts "eco: the routed design meets timing, nothing to change"
   file copy -force $build/route/$level.odb $build/eco/$level.odb
   file mtime $build/eco/$level.odb [clock seconds]
@@ -127,6 +155,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] 1
     }
   }
+}
+foreach name $violating {
+  dict set touched $name 1
 }
 dict for {name names} [net_pins] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} {
