@@ -1,5 +1,8 @@
-Top detailed route: first run
-=============================
+Top detailed route
+==================
+
+First run
+---------
 
 The committed detailed-route stage (``flow/sca_top/detail_route.tcl``, 8 threads,
 then ``-droute_end_iter 64``) ran by hand on the route stage's database of commit
@@ -75,6 +78,92 @@ macro's pin off its axis: the SRAMs' pins are 24 nm squares on M4 at their west
 edge, and the tiles' pins 24 nm wide strips on M5 at their edges; that they are
 the cause is a guess that the report has to confirm.
 
-The stage now bounds the search near the 7th iteration (about 3 h 45 min at 8
-threads on this tree, pin access included) and writes its database and report, so that the last
-violations can be read and fixed by the ECO stage.
+The stage then bounded the search near the 7th iteration (about 3 h 45 min at 8
+threads on this tree, pin access included), so that it writes its database and
+report for the ECO stage.
+
+The trunk's rule on M4 and M5
+-----------------------------
+
+The guess above was checked on the global-routed database before the second run.
+Every signal pin of the SRAMs and tiles on M4 and M5 lies on its layer's track
+(a script over their 4,264 signal pins found none off it), so the pins are not the cause.
+What differs from the tile is the trunk: the tree stage gives its 22 nets a rule
+of double width and spacing (48 nm on M4 and M5), and their guides lie mostly on
+M4 and M5, with eight of them ending on the tiles' 24 nm clock pins on M5. On M4
+and M5 the technology allows only the widths of a width table (24, 120, 216 nm and
+up) and rectangles only, so a 48 nm wire cannot meet a 24 nm via landing or pin,
+or narrow near a pin, without a shape that is no rectangle. The first run's
+stubborn counts fit that: 24 on M5 from the 3rd iteration on, none anywhere but
+M4 and M5 after the 2nd.
+
+The detailed-route stage now gives the trunk's rule the layer's own width on M4
+and M5 before it routes, and keeps the double spacing there and the double width
+and spacing on M6 and M7. The global route is unchanged, with guides laid for the
+wider wire.
+
+Second run
+----------
+
+The stage of commit 6e9904f, on the same global-routed database and at the same
+8 threads, ran to its end in 3 h 36 min after 6 min of pin access and track
+assignment, with no rect-only violation after any iteration. With
+``-droute_end_iter 8`` the router runs the 0th to 8th iterations. The router's
+counts, from its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - first run
+     - second run
+     - second run's time
+   * - 0th
+     - 18,947 (rect-only: M4 172, M5 102, M6 3)
+     - 17,833 (none rect-only)
+     - 57 min
+   * - 1st
+     - 2,436
+     - 2,301
+     - 1 h 19 min
+   * - 2nd
+     - 1,778
+     - 1,350
+     - 29 min
+   * - 3rd
+     - 219
+     - 93
+     - 20 min
+   * - 4th
+     - 107
+     - 12 (guides tiles)
+     - 3 min
+   * - 5th
+     - 97
+     - 11 (guides tiles)
+     - 1 min
+   * - 6th
+     - 64 (guides tiles)
+     - 11 (guides tiles)
+     - 1 min
+   * - 7th
+     - 64 (guides tiles)
+     - 3 (stubborn tiles)
+     - 26 min
+   * - 8th
+     - 57 (stubborn tiles)
+     - 1 (guides tiles)
+     - 13 s
+
+From the 4th iteration on, all that was left was M3 spacing between VSS and nine
+nets of the scan enable's buffer tree (BUFx24 drivers with 44 to 124 pins), read
+from the report that the stage now writes after every iteration::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:net22355
+        bbox = (122.4720, 355.2890) - (122.4900, 355.3030) on Layer M3
+
+The last one, on net22350 at (36.00, 181.95), stands in the stage's report. The
+stage then placed 450,403 fill cells, and the antenna check found no violation.
+The ECO stage now takes the nets named in that report, removes their wires with
+those of the nets that the repair touches, and routes them again.
