@@ -127,7 +127,14 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+# Rebuffering builds each net's tree from its global route, and on the routed
+# top it stopped with RSZ-0074 on a net whose route reached one of its three
+# pins. Setup is then repaired again by sizing and Vt alone.
+if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap} message]} {
+  puts "eco: setup repair stopped ($message), repaired again by sizing alone"
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal
+}
 
 set locked {}
 foreach inst [$block getInsts] {
