@@ -136,9 +136,14 @@ if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap} mes
     -skip_buffer_removal
 }
 
+# A cell that the repair made wider is not locked, since it may overlap its
+# neighbours (seven upsized cells on the routed top); a Vt swap keeps the width.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $places_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {![dict exists $places_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set master_before [[ord::get_db] findMaster [lindex [dict get $places_before $name] 3]]
+  if {[$master_before getWidth] == [[$inst getMaster] getWidth]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
