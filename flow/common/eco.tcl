@@ -157,9 +157,24 @@ check_placement -verbose
 set places_after [cell_places]
 set changed_cells 0
 set touched {}
+# The kit's Vt flavours of a cell differ only in their implant layers, so a
+# cell that only changed its Vt keeps its wires.
+proc vt_stem {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} stem
+  return $stem
+}
+set vt_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $places_before $name] && [dict get $places_before $name] eq [dict get $places_after $name]} continue
+  if {[dict exists $places_before $name]} {
+    set before [dict get $places_before $name]
+    set after [dict get $places_after $name]
+    if {$before eq $after} continue
+    if {[lrange $before 0 2] eq [lrange $after 0 2] && [vt_stem [lindex $before 3]] eq [vt_stem [lindex $after 3]]} {
+      incr vt_swaps
+      continue
+    }
+  }
   incr changed_cells
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -182,11 +197,14 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: $changed_cells cells new, moved or resized, [dict size $touched] nets routed again"
+puts "eco: $changed_cells cells new, moved or resized, $vt_swaps Vt swaps, [dict size $touched] nets routed again"
 
 global_route -end_incremental
 global_connect
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+# Each of the router's iterations sweeps the whole die, about an hour on the
+# top, so the search is bounded as in the detailed-route stage.
+detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 -or_seed 1 \
+  -verbose 1
 check_antennas -report_file $build/reports/eco_antennas.rpt
 
 # FILL
