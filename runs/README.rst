@@ -85,3 +85,74 @@ stay in the build folder and are not kept.
        iteration, 64 after the 7th (M4 and M5 rect-only, spacing), 57 after the
        8th to 10th, 35 minutes for each stubborn-tiles iteration; the stage now
        bounds its iterations
+   * - Top detailed route: second run (``top_detail_route.rst``)
+     - 6e9904f
+     - the trunk's rule at the layer's width on M4 and M5: no rect-only violation,
+       1 violation left after the 8th iteration in 3 h 36 min; routed and extracted,
+       -43.2 ps setup and -27.1 ps hold before the ECO; tiles' clock pins at 432 to
+       448 ps
+   * - ECO on the routed top (``top_detail_route.rst``)
+     - c3bc4ce, 05eedca
+     - setup repair falls back to sizing on RSZ-0074 (+10.1 ps after it); upsized
+       cells are left free around the legalizer; the ECO's routing did not finish
+       at this landing
+
+Figures of the level runs
+-------------------------
+
+Slack is at the slow corner for setup and the fast corner for hold, from the
+flow's own reports unless the row names sign-off. Utilization is the own
+check's, by the plan's definition. A dash is a figure that the run did not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS / TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - utilization
+   * - tile, commit d13a78a, sign-off
+     - GDS, SIGNOFF PASS
+     - +0.25 / 0
+     - +3.1
+     - 0
+     - 0
+     - 48.7%
+   * - top, eighteenth placement
+     - placement (ideal clocks)
+     - 0.0 / 0
+     - -
+     - -
+     - -
+     - -
+   * - top, tree of the eighteenth placement
+     - clock tree, hold repaired
+     - -39.0 / -219.7
+     - -
+     - -
+     - -
+     - -
+   * - top, commit b6cf8c2
+     - global route, repaired
+     - +3.1 / -
+     - -17.6
+     - 0
+     - -
+     - 53.4%
+   * - top, commit b6cf8c2, first detailed route
+     - stopped in the 11th iteration
+     - -
+     - -
+     - 0
+     - 57 after the 10th
+     - -
+   * - top, commit 6e9904f, second detailed route
+     - detailed route, fill
+     - -43.2 / -252.6 (extracted)
+     - -27.1 (extracted)
+     - 0
+     - 1
+     - 53.4%

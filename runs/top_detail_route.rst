@@ -167,3 +167,79 @@ The last one, on net22350 at (36.00, 181.95), stands in the stage's report. The
 stage then placed 450,403 fill cells, and the antenna check found no violation.
 The ECO stage now takes the nets named in that report, removes their wires with
 those of the nets that the repair touches, and routes them again.
+
+ECO on the routed top
+---------------------
+
+The ECO stage (``flow/common/eco.tcl``, 8 threads) read the second run's
+database with the router's report. Extracted, the routed top reads::
+
+    eco: 1 nets left in violation by the detailed route
+    eco routed: worst setup -43.2 ps, worst hold -27.1 ps
+
+The worst setup path runs from tile 4's ``pop[0]`` to ``u_feed.pop_return[0]``
+in the west band, 810 ps of repeated wire and logic after the tile's 247 ps
+clock-to-output; at global route it had read +3.1 ps. Hold repair inserted 111
+buffers at 407 endpoints. The stage failed twice before it reached routing:
+
+* Setup repair stopped with the resizer's error on a net whose global route
+  reached one of its three pins::
+
+      [ERROR RSZ-0074] Failed to build tree from global routes for pin '_38504_/Y'
+      and net '_09944_' at grid (89775, 196365): found route to 1 pins, expected 3
+
+  The stage now repairs setup again by sizing and Vt alone when that happens.
+  From the 19 endpoints left, that ended at +10.1 ps (7 cells upsized, 24 Vt
+  swaps).
+* The placement check then failed on four overlaps: the stage locked every cell
+  that existed before the repair around the legalizer, upsized ones too. It now
+  leaves a cell free when its width changed.
+
+The third attempt legalized the 531 new, moved or resized cells and routed 1,027
+nets again (those of the changed cells and the one net in violation). Its
+router ran pin access (7 min) and track assignment over all 618,166 guides, and
+then swept the whole die in its 0th iteration, which had reached 60% with 1,122
+violations after 40 minutes. With the detailed-route stage's 1st iteration
+(1 h 19 min) as a guide, the ECO's routing alone would have taken hours more,
+past the time left for the GDS and the sign-off run, and it was stopped unfinished. Two changes followed for the next attempt: a cell that
+only changed its Vt (24 of the 31 resized) keeps its wires, since the kit's
+flavours differ only in their implant layers, and the ECO's router is bounded at
+8 iterations with a report after each, as in the detailed-route stage.
+
+Clock arrival on the routed top
+-------------------------------
+
+A probe on the second run's database, with the ECO stage's extraction of it, the
+slow corner alone and the functional constraints (not flat, not the project's own
+clock-tree script), read the late rising arrival of ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - global route (commit b6cf8c2)
+     - detailed route (commit 6e9904f)
+   * - the tiles' clock pins
+     - 484.0 to 494.1 ps
+     - 432.4 to 448.4 ps
+   * - the tiles' registers (with the tile's 125.8 ps)
+     - about 610 to 620 ps
+     - about 558 to 574 ps
+   * - the top's 7,304 clk registers
+     - 652.2 ps mean, 552.8 to 730.4 ps
+     - 592.4 ps mean, 486.2 to 657.7 ps, 3,983 over 595 ps
+
+The trunk's narrower M4 and M5 wires did not make the tiles later: the global
+route's estimate was the pessimistic one. The tiles now meet the 595 ps budget in
+this probe and about half the top's registers do not.
+
+The own utilization check on the same database reads 53.4% of the 289,864 um2
+core (target 53%, fails) and 7.1% SLVT cells (4,064 of 56,925).
+
+.. image:: sca_top_routed.png
+   :width: 640
+   :alt: cells of the detail-routed top, before the ECO
+
+The picture (``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` on
+the second run's database) shows the cells of the detail-routed top before the
+ECO, fill left out.
