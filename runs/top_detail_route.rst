@@ -199,12 +199,17 @@ The third attempt legalized the 531 new, moved or resized cells and routed 1,027
 nets again (those of the changed cells and the one net in violation). Its
 router ran pin access (7 min) and track assignment over all 618,166 guides, and
 then swept the whole die in its 0th iteration, which had reached 60% with 1,122
-violations after 40 minutes. With the detailed-route stage's 1st iteration
-(1 h 19 min) as a guide, the ECO's routing alone would have taken hours more,
-past the time left for the GDS and the sign-off run, and it was stopped unfinished. Two changes followed for the next attempt: a cell that
+violations after 40 minutes, and stopped at the end of that iteration on a pin
+that the router had no access point for::
+
+    [ERROR DRT-1231] Pin u_result_buffer.queue\[492\]$_DFF_P_/SE does not have access point
+
+The ECO wrote no database. With the detailed-route stage's 1st iteration
+(1 h 19 min) as a guide, its routing would in any case have needed hours more. Two changes followed for the next attempt: a cell that
 only changed its Vt (24 of the 31 resized) keeps its wires, since the kit's
 flavours differ only in their implant layers, and the ECO's router is bounded at
-8 iterations with a report after each, as in the detailed-route stage.
+8 iterations with a report after each, as in the detailed-route stage. The pin
+without an access point is not handled yet.
 
 Clock arrival on the routed top
 -------------------------------
