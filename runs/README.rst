@@ -94,7 +94,7 @@ stay in the build folder and are not kept.
    * - ECO on the routed top (``top_detail_route.rst``)
      - c3bc4ce, 05eedca
      - setup repair falls back to sizing on RSZ-0074 (+10.1 ps after it); upsized
-       cells are left free around the legalizer; the ECO's routing stopped after its
+       cells are left free around the legalizer; the ECO's routing stopped late in its
        0th iteration on a pin without an access point (DRT-1231), and wrote no
        database
 

@@ -199,8 +199,8 @@ The third attempt legalized the 531 new, moved or resized cells and routed 1,027
 nets again (those of the changed cells and the one net in violation). Its
 router ran pin access (7 min) and track assignment over all 618,166 guides, and
 then swept the whole die in its 0th iteration, which had reached 60% with 1,122
-violations after 40 minutes, and stopped at the end of that iteration on a pin
-that the router had no access point for::
+violations after 40 minutes and 90% with 1,498 after 58, and stopped before
+the iteration's end on a pin that the router had no access point for::
 
     [ERROR DRT-1231] Pin u_result_buffer.queue\[492\]$_DFF_P_/SE does not have access point
 
