@@ -35,10 +35,10 @@ gds = "build/sca_tile/final/sca_tile.gds"
 lib = { slow = "$tile_views/sca_tile_ss.lib", typical = "$tile_views/sca_tile_tt.lib", fast = "$tile_views/sca_tile_ff.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "*.u_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and clock-gate test enables are added in the layout flow"
+reason = "scan flops, chains and clock-gate test enables are added in the layout flow; the top's chains also drive the tiles' scan inputs, tied low in the RTL, which a tile reads only with its scan enable high (the tile's own equivalence holds its scan enable low)"
 
 # hresetn belongs to the register port and takes its budget.
 [[timing.port]]
@@ -67,20 +67,41 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# STRUCTURE
+# The register port's registers are at most 21 bits wide, and fields not
+# listed read as 0 and ignore writes (Kirkstone-SCA interface, "Register
+# map"); a transfer is taken on ahb_trans[1] alone, NONSEQ or SEQ (same,
+# "Transfers").
+[[allow]]
+what = "constant_output"
+names = ["ahb_rdata[21]", "ahb_rdata[22]", "ahb_rdata[23]", "ahb_rdata[24]", "ahb_rdata[25]", "ahb_rdata[26]",
+  "ahb_rdata[27]", "ahb_rdata[28]", "ahb_rdata[29]", "ahb_rdata[30]", "ahb_rdata[31]"]
+reason = "register bits 21 to 31 are unused and read as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]",
+  "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "register bits 21 to 31 are unused and ignore writes; NONSEQ and SEQ transfers are taken alike"
+
 # CROSSINGS
+# Synthesis names a register that drives a module's output port after the
+# parent's net, so the crossing registers go by their top-level names
+# (start_request$_DFFE_PP_, config_channels[0]$_DFF_P_), not by the module
+# that holds them.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.start_request", "u_ahb_regs.reset_ack"]
+from = ["start_request", "reset_ack"]
 reason = "the register port's start request and reset acknowledge, levels held until the compute side answers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_job_ctrl.engine_alive", "u_job_ctrl.job_active", "u_job_ctrl.reset_request"]
+from = ["engine_alive", "job_active", "reset_request"]
 reason = "the compute side's state and reset request, levels held until the register port answers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.config_channels", "u_ahb_regs.config_patches", "u_ahb_regs.config_relu", "u_ahb_regs.config_weight_bank", "u_ahb_regs.config_scale", "u_ahb_regs.config_shift"]
+from = ["config_channels", "config_patches", "config_relu", "config_weight_bank", "config_scale", "config_shift"]
 reason = "the configuration snapshot holds still while the start request is high, and the compute side copies it only in a cycle where the synchronized request starts a job"
 
 [[crossing]]
@@ -89,8 +110,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the asynchronous compute reset, through its two-flop synchronizer and a third flop"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer in scan test, where rst_n is held by the tester"
+# Shift mode only shifts the scan chains, and sign-off does not search it for
+# crossings, so test_mode's bypass of the reset synchronizer (rst_n held by
+# the tester in scan test) needs no entry there: one matched nothing.
