@@ -42,7 +42,7 @@ $(eval $(call content_stamp,$(TILE)/stamps/place,flow/sca_tile/place.tcl flow/sc
 $(eval $(call content_stamp,$(TILE)/stamps/cts,flow/sca_tile/cts.tcl flow/sca_tile/func.sdc $(TILE_COMMON)))
 $(eval $(call content_stamp,$(TILE)/stamps/route,flow/sca_tile/route.tcl flow/sca_tile/func.sdc $(TILE_COMMON)))
 $(eval $(call content_stamp,$(TILE)/stamps/detail,flow/sca_tile/detail_route.tcl flow/sca_tile/func.sdc $(TILE_COMMON)))
-$(eval $(call content_stamp,$(TILE)/stamps/eco,flow/common/eco.tcl flow/common/extract.tcl flow/sca_tile/func.sdc \
+$(eval $(call content_stamp,$(TILE)/stamps/eco,flow/common/eco.tcl flow/common/eco_setup.tcl flow/common/eco_route.tcl flow/common/eco.sh flow/common/extract.tcl flow/sca_tile/func.sdc \
   $(TILE_COMMON)))
 $(eval $(call content_stamp,$(TILE)/stamps/final,flow/common/final.tcl flow/common/stream.sh flow/common/platform.tcl))
 $(eval $(call content_stamp,$(TILE)/stamps/views,flow/common/views.tcl flow/common/platform.tcl flow/sca_tile/func.sdc))
@@ -85,8 +85,7 @@ $(TILE)/route/sca_tile.odb: $(TILE)/route/sca_tile_global.odb $(TILE)/stamps/det
 
 # Timing misses left after routing are repaired on the routed design.
 $(TILE)/eco/sca_tile.odb: $(TILE)/route/sca_tile.odb $(TILE)/stamps/eco
-	mkdir -p $(TILE)/logs $(TILE)/reports $(@D)
-	LEVEL=sca_tile openroad -no_init -no_splash -threads $(THREADS) -exit -log $(TILE)/logs/eco.log flow/common/eco.tcl
+	flow/common/eco.sh sca_tile $(THREADS)
 
 $(TILE)/final/sca_tile.gds: $(TILE)/eco/sca_tile.odb $(TILE)/stamps/final
 	mkdir -p $(@D) $(TILE)/logs

@@ -1,59 +1,5 @@
-source flow/common/platform.tcl
-source flow/common/checks.tcl
-set level $::env(LEVEL)
-source flow/$level/settings.tcl
-if {$level eq "sca_top"} {
-  source flow/sca_top/libraries.tcl
-} else {
-  set build build/$level
-}
-# The ECO's detailed route takes the level's routing threads.
-if {[info exists route_threads]} {
-  set_thread_count $route_threads
-} else {
-  set_thread_count [expr {[info exists threads] ? $threads : 8}]
-}
-
-# DESIGN
-if {$level eq "sca_top"} {
-  read_top_lef
-  read_db $build/route/$level.odb
-  define_corners slow fast
-  read_top_liberty SS slow
-  read_top_liberty FF fast
-} else {
-  read_db $build/route/$level.odb
-  define_corners slow fast
-  read_platform_liberty SS slow
-  read_platform_liberty FF fast
-}
-set ::clock_tree_built 1
-read_sdc_checked flow/$level/func.sdc
-set_propagated_clock [all_clocks]
-set_platform_parasitics
-set_platform_dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
-file mkdir $build/eco
-
-# PARASITICS
-# Each corner reads the extracted SPEF on its own: annotated once for both,
-# the fast corner's hold read a few ps off sign-off's. Extraction drops the
-# router's patches from the database in memory, so it runs in a session of
-# its own on the written database.
-proc read_extracted {odb spef} {
-  exec env DESIGN=$odb SPEF=$spef openroad -no_init -no_splash -exit flow/common/extract.tcl \
-    >$spef.log 2>@1
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
-
-proc report_slack {label} {
-  set setup [worst_slack -max]
-  set hold [worst_slack -min]
-  puts [format "eco %s: worst setup %.1f ps, worst hold %.1f ps" $label $setup $hold]
-  return [list $setup $hold]
-}
+set eco_input build/$::env(LEVEL)/route/$::env(LEVEL).odb
+source flow/common/eco_setup.tcl
 
 # NETS LEFT IN VIOLATION
 # Nets that the detailed route left in a violation lose their wires with the
@@ -90,6 +36,7 @@ if {$setup >= 0 && $hold >= 0 && [llength $violating] == 0} {
   puts "eco: the routed design meets timing, nothing to change"
   file copy -force $build/route/$level.odb $build/eco/$level.odb
   file mtime $build/eco/$level.odb [clock seconds]
+  file delete $build/eco/${level}_edited.odb
   exit
 }
 
@@ -201,27 +148,7 @@ puts "eco: $changed_cells cells new, moved or resized, $vt_swaps Vt swaps, [dict
 
 global_route -end_incremental
 global_connect
-# Each of the router's iterations sweeps the whole die, about an hour on the
-# top, so the search is bounded as in the detailed-route stage.
-detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 -or_seed 1 \
-  -verbose 1
-check_antennas -report_file $build/reports/eco_antennas.rpt
 
-# FILL
-set fillers {}
-foreach tag [vt_tags] {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${name}_ASAP7_75t_$tag
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-check_supply_pins
-
-write_db $build/eco/$level.odb
-
-# REPORTS
-read_extracted $build/eco/$level.odb $build/eco/${level}_eco.spef
-report_slack "after repair"
-report_design_area
+# The edited database, with its global route, is the routing script's input:
+# the router may stop (see flow/common/eco_route.tcl) and start again from it.
+write_db $build/eco/${level}_edited.odb

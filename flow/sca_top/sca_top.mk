@@ -18,7 +18,7 @@ $(eval $(call content_stamp,$(TOP)/stamps/cts,flow/sca_top/cts.tcl flow/sca_top/
   flow/sca_top/func.sdc $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP)/stamps/route,flow/sca_top/route.tcl flow/sca_top/detours.tcl flow/sca_top/func.sdc $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP)/stamps/detail,flow/sca_top/detail_route.tcl flow/sca_top/func.sdc $(TOP_COMMON)))
-$(eval $(call content_stamp,$(TOP)/stamps/eco,flow/common/eco.tcl flow/common/extract.tcl flow/sca_top/func.sdc \
+$(eval $(call content_stamp,$(TOP)/stamps/eco,flow/common/eco.tcl flow/common/eco_setup.tcl flow/common/eco_route.tcl flow/common/eco.sh flow/common/extract.tcl flow/sca_top/eco_access_nets.txt flow/sca_top/func.sdc \
   $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP)/stamps/final,flow/common/final.tcl flow/common/stream.sh flow/common/platform.tcl))
 
@@ -66,8 +66,7 @@ $(TOP)/route/sca_top.odb: $(TOP)/route/sca_top_global.odb $(TOP)/stamps/detail
 	$(call top_stage,detail_route)
 
 $(TOP)/eco/sca_top.odb: $(TOP)/route/sca_top.odb $(TOP)/stamps/eco
-	mkdir -p $(TOP)/logs $(TOP)/reports $(@D)
-	LEVEL=sca_top openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(TOP)/logs/eco.log flow/common/eco.tcl
+	flow/common/eco.sh sca_top $(TOP_THREADS)
 
 $(TOP)/final/sca_top.gds: $(TOP)/eco/sca_top.odb $(TOP)/stamps/final $(TILE)/final/sca_tile.gds
 	mkdir -p $(@D) $(TOP)/logs

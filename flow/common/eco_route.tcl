@@ -1,0 +1,106 @@
+# ECO ROUTE
+# Routes the database that flow/common/eco.tcl edited, then fills it and
+# reports its timing. flow/common/eco.sh runs it again while the router stops
+# on pins without access points.
+set eco_input build/$::env(LEVEL)/eco/$::env(LEVEL)_edited.odb
+source flow/common/eco_setup.tcl
+
+# PINS WITHOUT ACCESS POINTS
+# The router computes the pins' access points again, and can stop with
+# DRT-1231 (a pin without access point) on a net whose kept wires land on a
+# pin where the new points don't lie: the first ECO on the routed top
+# stopped so after an hour, on a scan-enable net that the ECO had not
+# touched. Such nets lose their wires too and are routed again from their
+# guides: those that flow/LEVEL/eco_access_nets.txt names from earlier runs,
+# and those that a stopped attempt of this build found
+# ($build/eco/access_nets.txt).
+proc listed_nets {file} {
+  set names {}
+  if {![file exists $file]} {
+    return $names
+  }
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 1} {
+      error "$file: a line holds more than a net name: $line"
+    }
+    lappend names $line
+  }
+  close $channel
+  return $names
+}
+set access_list $build/eco/access_nets.txt
+set access_nets [concat [listed_nets flow/$level/eco_access_nets.txt] [listed_nets $access_list]]
+foreach name [lsort -unique $access_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "the design lacks net $name, listed for new pin access"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength [lsort -unique $access_nets]] nets routed again for pin access"
+
+# DETAILED ROUTE
+# Each of the router's iterations sweeps the whole die, about an hour on the
+# top, so the search is bounded as in the detailed-route stage. The error
+# that the router raises names only its code; the pin is in the log.
+if {[catch {
+  detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 -or_seed 1 \
+    -verbose 1
+} message]} {
+  if {$message ne "DRT-1231"} {
+    error "ECO route stopped: $message"
+  }
+  set log $::env(ECO_LOG)
+  set channel [open $log]
+  set found {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "the log names pin $pin, whose instance the design lacks"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "the log names pin $pin, which is no connected pin of the design"
+      }
+      lappend found [[$iterm getNet] getName]
+    }
+  }
+  close $channel
+  if {[llength $found] == 0} {
+    error "the router stopped with DRT-1231, and the log $log names no pin"
+  }
+  set channel [open $access_list a]
+  foreach name [lsort -unique $found] {
+    puts $channel $name
+  }
+  close $channel
+  puts "eco: the router stopped on pins without access points of nets [lsort -unique $found]"
+  exit 2
+}
+check_antennas -report_file $build/reports/eco_antennas.rpt
+
+# FILL
+set fillers {}
+foreach tag [vt_tags] {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supply_pins
+
+write_db $build/eco/$level.odb
+
+# REPORTS
+read_extracted $build/eco/$level.odb $build/eco/${level}_eco.spef
+report_slack "after repair"
+report_design_area
