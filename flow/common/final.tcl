@@ -2,7 +2,8 @@ source flow/common/platform.tcl
 set level $::env(LEVEL)
 set_thread_count 8
 
-read_db build/$level/eco/$level.odb
+# The top's database comes through the tile-supply stage (flow/sca_top/tile_supply.tcl).
+read_db [expr {$level eq "sca_top" ? "build/$level/supply/$level.odb" : "build/$level/eco/$level.odb"}]
 
 # HAND-OFF
 # The DEF carries the layout to KLayout for the GDS. The netlist is written

@@ -20,6 +20,7 @@ $(eval $(call content_stamp,$(TOP)/stamps/route,flow/sca_top/route.tcl flow/sca_
 $(eval $(call content_stamp,$(TOP)/stamps/detail,flow/sca_top/detail_route.tcl flow/sca_top/func.sdc $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP)/stamps/eco,flow/common/eco.tcl flow/common/eco_setup.tcl flow/common/eco_route.tcl flow/common/eco.sh flow/common/extract.tcl flow/sca_top/eco_access_nets.txt flow/sca_top/func.sdc \
   $(TOP_COMMON)))
+$(eval $(call content_stamp,$(TOP)/stamps/supply,flow/sca_top/tile_supply.tcl $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP)/stamps/final,flow/common/final.tcl flow/common/stream.sh flow/common/platform.tcl))
 
 # openroad stage of the top: stage name
@@ -68,7 +69,15 @@ $(TOP)/route/sca_top.odb: $(TOP)/route/sca_top_global.odb $(TOP)/stamps/detail
 $(TOP)/eco/sca_top.odb: $(TOP)/route/sca_top.odb $(TOP)/stamps/eco
 	flow/common/eco.sh sca_top $(TOP_THREADS)
 
-$(TOP)/final/sca_top.gds: $(TOP)/eco/sca_top.odb $(TOP)/stamps/final $(TILE)/final/sca_tile.gds
+# The tile's supply pins and the cuts on them follow the tile's final LEF.
+$(TOP)/supply/sca_top.odb: $(TOP)/eco/sca_top.odb $(TOP)/stamps/supply $(TILE)/views/sca_tile.lef
+	mkdir -p $(@D) $(TOP)/logs
+	DESIGN=$(TOP)/eco/sca_top.odb DEF=$(TOP)/supply/sca_top_eco.def openroad -no_init -no_splash -exit \
+	  -log $(TOP)/logs/supply_def.log flow/sca_top/tile_supply.tcl
+	DEF=$(TOP)/supply/sca_top_eco.def OUTPUT=$@ openroad -no_init -no_splash -exit \
+	  -log $(TOP)/logs/supply.log flow/sca_top/tile_supply.tcl
+
+$(TOP)/final/sca_top.gds: $(TOP)/supply/sca_top.odb $(TOP)/stamps/final $(TILE)/final/sca_tile.gds
 	mkdir -p $(@D) $(TOP)/logs
 	LEVEL=sca_top openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(TOP)/logs/final.log flow/common/final.tcl
 	GDS_ALLOW_EMPTY="fakeram.*" flow/common/stream.sh sca_top $(TILE)/views/sca_tile.lef $(TILE)/final/sca_tile.gds \
