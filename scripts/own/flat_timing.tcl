@@ -184,6 +184,7 @@ foreach {side name} {max setup min hold} {
   set slack [ps [sta::worst_slack_cmd $side]]
   if {$slack < 0} {
     puts "FAIL $level: worst $name slack $slack ps"
+    report_checks -path_delay $side -digits 1
     incr failed
   } else {
     puts "PASS $level: worst $name slack $slack ps"
