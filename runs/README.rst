@@ -97,6 +97,15 @@ stay in the build folder and are not kept.
        cells are left free around the legalizer; the ECO's routing stopped late in its
        0th iteration on a pin without an access point (DRT-1231), and wrote no
        database
+   * - Top sign-off: first full run (``top_signoff.rst``)
+     - c8db096 to this record's last commit
+     - sign-off before the ECO mended the configuration (crossing registers by
+       their netlist names, the register port's unused bits, the tiles' scan
+       inputs held in the comparison) and found the top built on the tile's
+       earlier supply pins, which a new stage lays anew; the ECO's fourth attempt
+       routed to 0 violations in 2 h 34 min (+9.6 ps setup, +0.1 ps hold in the
+       stage's report); the stream drew the tile's kit cells twice and its vias
+       as the top's, which a block copy now mends
 
 Figures of the level runs
 -------------------------
@@ -156,4 +165,18 @@ check's, by the plan's definition. A dash is a figure that the run did not give.
      - -27.1 (extracted)
      - 0
      - 1
+     - 53.4%
+   * - top, commit 87ca7b3, ECO
+     - ECO route, fill
+     - +9.6 / - (extracted)
+     - +0.1 (extracted)
+     - -
+     - 0
+     - 53.4%
+   * - top, commit cdd1e43, sign-off
+     - GDS, SIGNOFF FAIL
+     - +9.6 / 0 (functional)
+     - -49.3 (shift mode; functional passes)
+     - -
+     - 88,893 (sign-off's DRC; router's check 0)
      - 53.4%
