@@ -125,6 +125,8 @@ set source_net [clock_buffer clk_top_source BUFx16f_ASAP7_75t_$tag $source_x [ex
 set source_inst [$block findInst clk_top_source]
 set tap_nets {}
 set gate_nets {}
+set big_gate 96
+set big_gates 0
 foreach region $regions {
   set pins {}
   set gates {}
@@ -154,6 +156,25 @@ foreach region $regions {
   }
   set wire [clock_path clk_top_${region}_wire BUFx16f_ASAP7_75t_$tag \
     [list $source_x $source_y {*}$corner $x $y] [dbu $trunk_stage] $source_net]
+  # Gates of more than big_gate registers take a buffer of their own from the
+  # region's wire, beside the gate, instead of a leaf of the gates' tap: behind
+  # the tap's two levels of the tree builder's buffers and a tree of their own
+  # over 128 registers, two such gates of the west band's second region came
+  # 95 ps after the tiles' registers at global route, with no delay buffer
+  # ahead of them to take out (fifth trial on the tile's final views).
+  set shared_gates {}
+  foreach iterm $gates {
+    set gate [$iterm getInst]
+    if {[llength [[[$gate findITerm GCLK] getNet] getITerms]] > $big_gate + 1} {
+      lassign [instance_centre $gate] gate_x gate_y
+      set net [clock_buffer clk_top_gate_[incr big_gates] BUFx16f_ASAP7_75t_$tag $gate_x $gate_y $wire]
+      $iterm disconnect
+      $iterm connect $net
+    } else {
+      lappend shared_gates $iterm
+    }
+  }
+  set gates $shared_gates
   foreach kind {tap gates} sinks [list $pins $gates] {
     if {![llength $sinks]} continue
     set insts {}
@@ -175,6 +196,8 @@ foreach region $regions {
   puts [format "clock taps: %s, %d registers and %d clock gates around %.1f %.1f um, from %s" $region \
     [llength $pins] [llength $gates] [microns $x] [microns $y] [$source_inst getName]]
 }
+puts "clock taps: $big_gates clock gates of more than $big_gate registers on buffers of their own"
+
 
 # Every net that the tree builder may buffer: the tap, hclk, and the outputs
 # of the clock gates on either.

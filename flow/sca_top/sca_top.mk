@@ -5,26 +5,29 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_THREADS) DONT_USE_CE
            DESIGN_CONFIG=$(PROJECT_DIR)/flow/sca_top/config.mk WORK_HOME=$(PROJECT_DIR)/$(TOP)/orfs
 TOP_COMMON = flow/common/platform.tcl flow/common/scan.tcl flow/common/checks.tcl flow/sca_top/libraries.tcl \
              flow/sca_top/settings.tcl
-# The top is synthesized, placed, given its tree and routed on the views of
-# the tile with its clock tree, while the tile routes: the abstract's pins
-# and obstructions are the same as the final one's. From the ECO on, the top
-# is timed on the final views.
+# The top is synthesized and placed on the views of the tile with its clock
+# tree, while the tile routes: the abstract's pins and obstructions are the
+# same as the final one's. The top's tree, its routing and every later stage
+# take the final views: the tree-stage view put the tile's registers 177.4 ps
+# behind its pin at SS and the final view 125.4 ps, and a top tree balanced to
+# the early figure leaves the top's registers about 52 ps after the tiles'.
 TILE_EARLY_VIEWS ?= $(TILE)/views_cts
 TILE_VIEWS ?= $(TILE)/views
+TILE_TREE_VIEWS ?= $(TILE_VIEWS)
 TOP_TILE_VIEWS = $(TILE_EARLY_VIEWS)/sca_tile.lef
-TOP_TILE_TIMING = $(TILE_EARLY_VIEWS)/sca_tile_ss.lib $(TILE_EARLY_VIEWS)/sca_tile_tt.lib \
-                  $(TILE_EARLY_VIEWS)/sca_tile_ff.lib $(TILE_EARLY_VIEWS)/sca_tile_clock_ss.txt
+TOP_TILE_TIMING = $(TILE_TREE_VIEWS)/sca_tile.lef $(TILE_TREE_VIEWS)/sca_tile_ss.lib $(TILE_TREE_VIEWS)/sca_tile_tt.lib \
+                  $(TILE_TREE_VIEWS)/sca_tile_ff.lib $(TILE_TREE_VIEWS)/sca_tile_clock_ss.txt
 export TILE_VIEWS
 
 # Synthesis, floorplan, grid and placement need the tile's abstract, and run
 # again only when its content changes: the tile's tree and routing change its
 # timing, not its pins or obstructions. Placement takes its timing weights
 # from the early views as they were. The tree is built to the tile's clock
-# latency, so it runs again when the early views' timing changes.
+# latency, so it runs again when the final views change.
 $(eval $(call content_stamp,$(TOP)/stamps/tile_abstract,$(TOP_TILE_VIEWS)))
 $(eval $(call content_stamp,$(TOP)/stamps/tile_timing,$(TOP_TILE_TIMING)))
 $(TOP)/stamps/tile_abstract: | $(TOP_TILE_VIEWS)
-$(TOP)/stamps/tile_timing: | $(TOP_TILE_VIEWS)
+$(TOP)/stamps/tile_timing: | $(TILE_TREE_VIEWS)/sca_tile.lef
 
 $(eval $(call content_stamp,$(TOP)/stamps/synth,$(call design_files,sca_top) designs/sca_top.json \
   flow/common/asap7.mk flow/common/synth.tcl flow/sca_top/config.mk flow/sca_top/func.sdc))
@@ -43,10 +46,10 @@ $(eval $(call content_stamp,$(TOP)/stamps/vt,flow/common/eco_vt.tcl flow/common/
   $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP)/stamps/final,flow/common/final.tcl flow/common/cut_resistance.tcl flow/common/stream.sh flow/common/platform.tcl))
 
-# openroad stage of the top: stage name
+# openroad stage of the top: stage name, tile's views
 define top_stage
 	mkdir -p $(TOP)/logs $(TOP)/reports $(TOP)/$(1)
-	TILE_VIEWS=$(TILE_EARLY_VIEWS) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
+	TILE_VIEWS=$(2) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit \
 	  -log $(TOP)/logs/$(1).log flow/sca_top/$(1).tcl
 endef
 
@@ -69,23 +72,23 @@ $(TOP)/synth/sca_top.v: $(TOP)/stamps/synth $(TOP)/stamps/tile_abstract
 	cp $(TOP)/orfs/results/asap7/sca_top/base/1_2_yosys.v $@
 
 $(TOP)/floorplan/sca_top.odb: $(TOP)/synth/sca_top.v $(TOP)/stamps/floorplan $(TOP)/stamps/tile_abstract
-	$(call top_stage,floorplan)
+	$(call top_stage,floorplan,$(TILE_EARLY_VIEWS))
 
 # The bump points for sign-off's power sources are written beside the grid.
 $(TOP)/pdn/sca_top.odb: $(TOP)/floorplan/sca_top.odb $(TOP)/stamps/pdn
-	$(call top_stage,pdn)
+	$(call top_stage,pdn,$(TILE_EARLY_VIEWS))
 
 $(TOP)/place/sca_top.odb: $(TOP)/pdn/sca_top.odb $(TOP)/stamps/place
-	$(call top_stage,place)
+	$(call top_stage,place,$(TILE_EARLY_VIEWS))
 
 $(TOP)/cts/sca_top.odb: $(TOP)/place/sca_top.odb $(TOP)/stamps/cts $(TOP)/stamps/tile_timing
-	$(call top_stage,cts)
+	$(call top_stage,cts,$(TILE_TREE_VIEWS))
 
-$(TOP)/route/sca_top_global.odb: $(TOP)/cts/sca_top.odb $(TOP)/stamps/route
-	$(call top_stage,route)
+$(TOP)/route/sca_top_global.odb: $(TOP)/cts/sca_top.odb $(TOP)/stamps/route $(TOP)/stamps/tile_timing
+	$(call top_stage,route,$(TILE_TREE_VIEWS))
 
-$(TOP)/route/sca_top.odb: $(TOP)/route/sca_top_global.odb $(TOP)/stamps/detail
-	$(call top_stage,detail_route)
+$(TOP)/route/sca_top.odb: $(TOP)/route/sca_top_global.odb $(TOP)/stamps/detail $(TOP)/stamps/tile_timing
+	$(call top_stage,detail_route,$(TILE_TREE_VIEWS))
 
 # The ECO and every later stage time the top on the tile's final views.
 $(TOP)/eco/sca_top.odb: $(TOP)/route/sca_top.odb $(TOP)/stamps/eco $(TILE)/views/sca_tile.lef
