@@ -341,69 +341,215 @@ Physical design
 ---------------
 
 Both levels are laid out by the project's own OpenROAD stages after synthesis
-(``flow/``), and the numbers below come from those scripts.
+(``flow/``). The layout adds no function. What the design computes is defined by the
+bit-exact model (``model/sca_model.py``), and how many accumulations it sustains a
+cycle by the cycle model (``model/sca_cycle.py``). Both stay the reference as long as
+the layout meets the 938 ps clock with both loops single-cycle in all eight tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - supply layers
+     - utilization target
+     - outline goal
+     - static IR drop
+   * - ``sca_tile``
+     - M2 to M6
+     - M1 and M2 rails, M5 and M6 straps (pins on M6)
+     - 54%
+     - 15,900 um2
+     - 0.5%
+   * - ``sca_top``
+     - M2 to M7
+     - M1 and M2 rails, M7 straps, M8 and M9 mesh (pins on M9)
+     - 53%
+     - 274,000 um2
+     - 2.5%
+
+Utilization counts cells, taps, macros and tiles over the core on the final layout,
+without fill and decap. Both levels are held to their target within one point either
+way (tile 53.0 to 55.0%, top 52.0 to 54.0%). Below that band the outline is too large
+for the content, and above it the growth that sized the outline was too small. The
+floorplan stage sizes each outline from the scan netlist, so each level carries a
+growth factor from its scan netlist to its final layout.
+
+The sizes below are derived from the flow's settings and from measured figures. A
+measured figure names the run record that made it. The rebuilt top has not yet
+reached a final layout, and its figures are marked where that matters.
 
 Tile floorplan
 ~~~~~~~~~~~~~~
 
-The tile is a square of 125.28 um (15,695 um2, within the outline goal of 15,900
-um2). Its side comes from the scan netlist's cell area (7,705 um2) grown by 6%, the
-growth that the signed-off tile showed from its scan netlist to its final layout
-(8,180 um2 with taps), over the 54% target, rounded up to a step of 2.16 um (a whole
-number of sites, M5 tracks and row pairs). The clock pin is in the middle of the
-south edge on M5, which faces the array's middle channel where the top's trunk runs.
-Every other pin is on the north edge on M5, which faces the top's band. The push and
-weight-load inputs sit in the middle, with the lane write fields on either side in
-lane order, the pop outputs beside them, the drain port at the west end and the scan
-pins at the two ends (362 pins at 0.192 um, 69.5 um of the edge). The tile routes on
-M1 to M6. Its grid has M1 and M2 rails, M5 straps every 2.7 um and M6 straps every
-5.4 um, and the M6 straps are its supply pins.
+The tile is a square, sized from its scan netlist:
 
-Both levels are held to their utilization target within one point either way on
-the final layout (tile 53.0 to 55.0%, top 52.0 to 54.0%), counting cells, taps,
-macros and tiles over the core, without fill and decap. Below that band the outline
-is too large for the content, and above it the growth that sized the outline was
-too small.
+* The scan netlist's cells take 7,705 um2. The tile signed off at commit d13a78a grew
+  6% from its scan netlist to its final layout (8,180 um2 with taps), so we allow a
+  growth of 1.06.
+* The core then needs 7,705 x 1.06 / 0.54 = 15,125 um2, a side of 122.98 um.
+* With 1.08 um of core margin on each side the die needs 125.14 um, which is rounded
+  up to a step of 2.16 um (a whole number of sites, M5 tracks and row pairs). That
+  gives 58 steps, 125.28 um.
+
+The die is 15,695 um2, 205 um2 (1.3%) under the outline goal, and its core is
+123.12 um square (15,159 um2). The next step, 127.44 um, would give 16,241 um2 and
+break the goal, so the tile's content must stay inside this outline. Its band of
+53 to 55% allows 8,034 to 8,337 um2 on the final layout. The signed-off layout holds
+54.2% of the core (run record "Tile: the input registers' tree scaled with the corner,
+and the ECO's hold repair").
+
+The clock pin is in the middle of the south edge on M5, which faces the array's
+middle channel, where the top's trunk runs. Every other pin is on the north edge on
+M5, which faces the top's band. The push and weight-load inputs sit in the middle,
+with the lane write fields on either side in lane order, the pop outputs beside
+them, the drain port at the west end and the scan pins at the two ends. The 361
+pins stand four M5 tracks (0.192 um) apart over 69.5 um of the 125.28 um edge.
 
 Top floorplan
 ~~~~~~~~~~~~~
 
-The top's die is 763.3 um by 381.8 um (2:1). The eight tiles form a 2x4 array in the
-middle with channels of about 10 um, tiles 0 to 3 in the north row with their pins
-facing the north band, and tiles 4 to 7 mirrored in the south row with their pins
-facing the south band. The four activation macros form a column at the west edge,
-the two weight banks a second column beside it, and the two result macros a column
-at the east edge. Every macro stands upright with its pins facing the logic. The
-activation port's pins are on the west edge, the weight port's at the west end of the
-north edge, the register port's in the middle of the north edge, the result port's on
-the east edge, and the test pins on the south edge, with ``clk`` and ``rst_n`` at the
-south-west corner. The top routes on M2 to M7. Its grid has M1 and M2 rails in the
-bands, M7 straps over everything, reaching the tiles' M6 pins and, through M5 and M6
-straps over each macro, the macros' M4 pins, and an M8 and M9 mesh under a bump array
-of 50 um pitch.
+The top's content is the eight tiles, the eight SRAM macros and its own cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - content
+     - area
+     - derivation
+   * - eight tiles
+     - 125,560 um2
+     - 8 x 15,695 um2
+   * - eight SRAM macros
+     - 7,022 um2
+     - 145,908 um2 of tiles and macros with the earlier 131.76 um tile, less eight
+       such tiles (run record "Placement of both levels")
+   * - the top's cells and taps
+     - about 8,900 um2
+     - 53.4% of the 289,864 um2 core, less 145,908 um2 of tiles and macros, on the last
+       final layout (run record "Top ECO: grid mends, slew, shift-mode hold and clock
+       leaves")
+   * - total
+     - about 141,500 um2
+     -
+
+At 53% this asks for a die of about 267,000 um2, and a 2:1 rectangle of that area,
+rounded to steps of 0.432 um across (sites and M5 tracks) and 0.54 um up (row pairs),
+is about 730 by 365 um. The floorplan stage divides by the die area, and the core
+lies 1.08 um inside the die, so utilization over the core comes out about half a
+point above the target (53.4% on the last final layout, sized the same way). The
+outline leaves about 7,300 um2 (2.7%) to the goal. Held to 53% of a 274,000 um2 die,
+the top's cells and taps could reach about 12,600 um2, about 40% more than on the
+last final layout.
+
+The floorplan stage makes the same sum from the scan netlist, with a growth of 1.40
+for the top's cells, because timing-driven placement adds about a quarter in repair
+buffers and the clock tree and hold buffers come on top. The last final layout (hand-off of
+commit d2c0241) was built on the earlier 131.76 um tile, and its die of
+292,337 um2 is over the goal (run record "Top ECO: grid mends, slew, shift-mode hold
+and clock leaves"). The rebuilt top's outline and utilization are not yet
+measured on a final layout.
+
+The tiles' pitch is the tile plus a channel of 10 um, rounded down to whole sites
+across and whole rows up, so the channels are 9.94 um between columns and 9.99 um
+between rows. The array is then 3 x 135.22 + 125.28 = 530.9 um wide and
+135.27 + 125.28 = 260.6 um high. It is centred in the die, which leaves bands of
+about 100 um west and east and about 52 um north and south. The floors in the
+floorplan settings (70 um for the west and east bands, 36 um for the north and south
+bands) would need a die of only 670.9 by 335.5 um, so the utilization target sets the
+outline.
+
+Tiles 0 to 3 form the north row with their signal pins facing the north band, and
+tiles 4 to 7 are mirrored (MX) in the south row with their pins facing the south
+band. Their clock pins face the middle horizontal channel in pairs. That channel
+carries the trunk and power, and a soft blockage keeps the global placer out of it.
+The channels between the columns stay open for repeaters, since nets that cross the
+array between the bands have no other place for them.
+
+Every macro stands upright (R0 or MY) with its pins facing the logic, behind a
+keep-out of 2.16 um. The four activation macros form a column flush with the west
+core edge, the two weight banks a second column 22.03 um east of it (rows for the
+activation macros' pin logic and hold buffers), and the two result macros a column
+flush with the east core edge. Macros in a column stand 5.4 um apart, and each column
+is centred on the die's height.
+
+The activation port's pins are on the west edge and the result port's on the east
+edge, both within the array's height. The weight port's pins are on the north edge
+from the west corner to 60 um past the array's west end, and the register port's in a
+span of 120 um in the middle of the north edge. The test pins are on the south edge
+within the array's width, and ``clk`` and ``rst_n`` at its west end, 7.1 and 9.1 um
+from the west edge. Pins are on M5 on the north and south edges and on M6 on the west
+and east edges, above the SRAMs' M4 obstructions. The first two stages of the
+``rst_n`` synchronizer are held where the middle horizontal channel crosses the
+channel between the first and second columns, which is nearest to the port registers
+at three edges and to the units' third stages.
 
 Clocks
 ~~~~~~
 
-The tile's tree is built by the tree builder on M4 to M6 with SLVT buffers (``BUFx4``,
-``BUFx8``, ``BUFx12f``) and the SLVT ``ICGx3`` as clock gate, from the clock pin in
-the middle of the south edge. The registers that capture the tile's inputs hang on a
-small tree of their own from the pin, delayed at its root until they are clocked
-25 ps ahead of the registers' mean at SS. The scan chains are stitched again after
-the tree, grouped by leaf, so that neighbours in a chain share their clock.
+The tile's tree is built by the tree builder on M4 to M6 with SLVT buffers
+(``BUFx4``, ``BUFx8``, ``BUFx12f``) and the SLVT ``ICGx3`` as clock gate, from the clock
+pin in the middle of the south edge. The registers that capture the tile's inputs
+hang on a small tree of their own from the pin, with a repeater every 25 um, delayed
+at its root until they are clocked 25 ps ahead of the registers' mean at SS. The scan
+chains are stitched again after the tree, grouped by leaf, so that neighbours in a
+chain share their clock. On the signed-off tile the registers come 125.4 ps after the
+pin at SS in its final view, the skew is 40.4 ps at SS (26.3 ps at FF), and the
+input registers led the mean by 22.8 ps at SS and 14.5 ps at FF at the tree stage
+(run record "Tile: the input registers' tree scaled with the corner, and the ECO's
+hold repair").
+
+The top's budget follows from the insertion limit of 595 ps from the ``clk`` pin to
+every register at SS, and the skew limit of 100 ps over the registers of both levels:
+
+* The tile's registers come 125.4 ps after its pin, so the eight tile pins must be
+  reached by 595 - 125.4 = 469.6 ps.
+* The top's registers are balanced to the tiles' registers, and both sets must fit in
+  one window of 100 ps that ends by 595 ps.
+* The earlier top builds balanced to the tile's tree-stage view, which put its
+  registers 177.4 ps behind the pin. The final view is 52 ps shorter, so the top's
+  tree and routing are built on the tile's final views.
 
 At the top, ``clk`` enters at the south-west corner. The trunk
 (``flow/sca_top/clock_trunk.tcl``) runs east along the south band to the middle
 vertical channel, up it to the centre of the array in the middle horizontal channel,
 and from there west and east along that channel. The tiles' clock pins face this
 channel in pairs, one of each row at the same x, so each half splits at its middle
-and each leaf drives the two pins of one column. Every tile pin is reached through
-the same seven buffers and about 745 um of wire. With the pins on the bands' side of
-the tiles, as in the first builds, the far tiles lay about 930 um from the port.
+and each leaf drives the two pins of one column. On the outline above the legs are:
 
-The clock budget follows from the insertion limit of 595 ps: the tile's registers
-come about 178 ps after its pin at SS (its slow view), so the tile pins must be
-reached by about 415 ps, and the top's own registers are balanced to the tiles'.
+.. list-table::
+   :header-rows: 1
+
+   * - leg
+     - length
+     - layer
+     - buffers at its end
+   * - pin to the root, 16 um below the south row
+     - about 47 um
+     -
+     - root
+   * - root east to below the middle channel
+     - about 348 um
+     - M6
+     - two repeaters on the way, then the corner
+   * - up the middle vertical channel
+     - about 146 um
+     - M7
+     - centre
+   * - west or east along the middle horizontal channel
+     - about 135 um
+     - M6
+     - split
+   * - split to a column
+     - about 68 um
+     - M6
+     - leaf, driving one pin of each row about 5 um away
+
+Every tile pin is reached through the same seven SLVT ``BUFx16f`` and about 750 um of
+wire (745 um on the placement that the trunk trial used). With the pins on the bands'
+side of the tiles, as in the first builds, the far tiles lay about 930 um from the
+port.
+
 The trunk's stage is derived from the platform's RC table and the slow-corner tables
 of the SLVT ``BUFx16f``. A stage is the buffer's delay into the wire and the next
 buffer's input, plus the wire's own Elmore delay:
@@ -436,31 +582,148 @@ buffer's input, plus the wire's own Elmore delay:
      - 47 ps
      - 29 ps at 160 um
 
-The first build measured about 45 ps a stage on 90 um stages on M5, which the
-table reproduces. On M6 and M7 the delay per um stays within 5% of its least from
-120 to 200 um, so the trunk places a buffer at most every 160 um. Its wires carry a
-non-default rule: double width and spacing on M7, and on M6 the layer's own width
-with double spacing, since M6 refuses a width of twice its minimum. The global router
-takes the trunk's nets with M6 and M7 as their only layers, the horizontal legs on
-M6 and the vertical on M7, where 745 um take about 270 ps of wire and buffer delay
-against about 370 ps on M5.
+The first build measured about 45 ps a stage on 90 um stages on M5, which the table
+reproduces. On M6 and M7 the delay per um stays within 5% of its least from 120 to
+200 um, so the trunk places a buffer at most every 160 um. Its wires carry a
+non-default rule with double spacing. On M7 the width is doubled too. M4, M5 and M6
+keep the layer's own width at detailed route, because M4 and M5 take only the widths
+of their width table and the layout rules refuse a 64 nm wire on M6 (M6.W.3). The
+global router takes the trunk's nets with M6 and M7 as their only layers, the
+horizontal legs on M6 and the vertical on M7, where the trunk takes about 270 ps of
+wire and buffer delay against about 370 ps on M5. The leaves to the tiles' M5 pins
+route with the tree's layers. With the port's driver (44 ps, run record "Top clock
+tree: second build") the estimate puts the tile pins at about 315 ps, and a global
+route of the trunk read 322.1 to 324.1 ps (run record "Top: the trunk in the middle
+channel, and the grid at the SRAM columns"), 145 ps inside the bound above.
 
 The top's own registers hang on taps of a source buffer beside the trunk's centre,
 one for each of fifteen regions: the west band cut in four by height, the north and
 south bands each in four by width, the array's channels in the middle half of its
 height in two, and the east band. Registers in the channels' outer quarters join the
 band beyond them. Each tap's wire runs in the channels, with a buffer at most every
-160 um: along the middle horizontal channel and then up or down the band for the
-west and east bands and the channels, and up or down the middle vertical channel and
-then along the band for the north and south bands. Each tap is balanced to the
-tiles' registers with delay buffers at its root, in the tree stage with placement
-wires and again at global route with the route's parasitics, since placement wires
-on M5 read the trunk about 100 ps slower than its route on M6 and M7. At global
-route the tiles' pins are first delayed, by as many delay buffers beside each
-column's leaf of the trunk, where the taps' registers come after the tiles' in the
-mean: the taps' wires and trees from the centre take longer than the trunk's
-branches and the tile's own tree (125 ps behind its pin at SS in its final view).
-The clock gates' branches are balanced again there too. The registers that capture the activation and weight ports hang on a tree of
-their own, 75 ps ahead. Clock leaves whose sinks read over 55 ps of slew at SS are
-cut at the widest gaps between their sinks until no leaf spans more than 60 um.
-``hclk`` has its own tree from its pin on the north edge.
+160 um. For the west and east bands and the channels it runs along the middle
+horizontal channel and then up or down the band, and for the north and south bands
+up or down the middle vertical channel and then along the band. Each region's clock gates hang on
+a second tap fed from the same wire, and a gate of more than 96 registers takes a
+buffer of its own from the wire instead.
+
+Each tap and each gated branch is balanced to the tiles' registers with delay
+buffers at its root, in the tree stage with placement wires and again at global
+route with the route's parasitics, since placement wires on M5 read the trunk about
+100 ps slower than its route on M6 and M7. At global route the tiles' pins are first
+delayed where the taps' registers come after the tiles' in the mean, by as many
+``BUFx4`` delay buffers beside each column's leaf, because the taps' wires and trees
+from the centre take longer than the trunk's branches and the tile's tree. The
+registers that capture the activation and weight ports' data hang on a tree of their
+own, 75 ps ahead, so that the ports' minimum delay needs no hold buffers. Clock
+leaves whose sinks read over 55 ps of slew at SS are cut at the widest gaps between
+their sinks until no leaf spans more than 60 um. ``hclk`` has its own tree from its
+pin on the north edge.
+
+Measured arrivals at SS, from the ``clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - tile pins
+     - tiles' registers
+     - top's registers
+     - spread over both levels
+   * - last final layout, trunk on M4 and M5 to pins on the tiles' band side (flat, extracted)
+     - 432 to 448 ps (routed, before the ECO)
+     - 600.7 to 655.7 ps
+     - 484.5 to 668.8 ps
+     - 184.3 ps
+   * - rebuilt top, tile's final views, tile pins delayed, gated branches balanced
+       again (global route)
+     - 360.9 to 370.5 ps
+     - 489.6 ps
+     - 444.5 to 588.9 ps
+     - 144 ps
+
+The first row is from run records "Top detailed route" and "Top ECO: grid mends,
+slew, shift-mode hold and clock leaves", the second from run record "Top: the taps'
+wires in the channels, fifteen regions, and balance at global route". On the
+rebuilt top the insertion is inside the limit at global route, 6 ps short of it,
+but the spread is not. Two clock gates of 128 registers each at the west edge come
+at 585 to 589 ps with no delay ahead of them to take out. Those gates now take a
+buffer of their own from their region's wire, which has not been built yet.
+Insertion and skew of the rebuilt top are not yet measured on a final layout.
+
+Power grid
+~~~~~~~~~~
+
+Static drop is limited to 3% of the supply per rail, at the typical corner, with
+4 mW counted for each 256x64 macro and 7 mW for each 256x128 macro. A tile's drop
+adds to the top's at the tile's pins, so the limit is shared as 2.5% for the top and
+0.5% for the tile, and each level's limits hold its share. Sign-off feeds each level at its supply pins on their highest layer (the
+tile's M6 straps, the top's M9 straps). The SRAM macros' power is an estimate, so the
+drop near them is an estimate as well.
+
+The tile's grid has M1 and M2 rails under every row, M5 straps 0.12 um wide every
+2.7 um and M6 straps 0.288 um wide every 5.4 um. The M6 straps are its supply pins,
+which the top reaches from M7. The pitches come from the band of input registers,
+their clock tree and the input buffers along the north pin edge, which draws about a
+fifth of the tile's power in a fourteenth of its area. With M5 and M6 straps every
+10.8 um that band read 2.71% at sign-off. The M5 pitch counts most, because it sets
+how far the rails carry the current, and the straps take tracks that global routing
+had left free (10% of M5 and 2% of M6 used). At 2.7 and 5.4 um sign-off read 0.185%
+on VDD and 0.188% on VSS on the 131.76 um tile (run record "Tile routing"). On the
+rebuilt tile sign-off's drop check passes on both rails (run record "Tile: the input
+registers' tree scaled with the corner, and the ECO's hold repair").
+
+The top's grid has these parts:
+
+* M1 and M2 rails in the bands and channels, joined to M7 by a via stack at every
+  crossing. The rails stop short of each tile by the keep-out, and the tile grid's
+  halo is a row pair shorter, so the rail on the rows' edge takes its stacks along
+  the tile too. Fed from its ends alone, that rail had read 20.3% at sign-off.
+* M7 straps 0.544 um wide every 10.8 um over the whole die, the tiles included. They
+  reach the tiles' M6 straps through V6 cuts 0.078 um apart, which the layout rules
+  need (V6.S.1-2-3), and the macros' M4 pins through M5 straps every 2.16 um and M6
+  straps every 5.4 um over each macro.
+* An M8 and M9 mesh, with straps 1.6 um wide, every 6.25 um on M8 and every 12.5 um on
+  M9. The M9 straps are the top's supply pins.
+
+M8 and M9 carry no signals, so they are as dense as the drop at the SRAM columns asks.
+With M8 every 25 um and M9 every 50 um, the nearest VDD strap on M9 lay 26 um east
+of the west SRAM column, and each SRAM's current crossed to it on M8. A trial with
+only the eight SRAMs drawing power (run record "Top: the trunk in the middle channel,
+and the grid at the SRAM columns") gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 pitch
+     - M9 pitch
+     - worst VDD drop, SRAMs only
+   * - 25 um
+     - 50 um
+     - 3.11%
+   * - 25 um
+     - 25 um
+     - 2.00%
+   * - 12.5 um
+     - 25 um
+     - 1.14%
+   * - 12.5 um
+     - 12.5 um
+     - 0.81%
+   * - 6.25 um
+     - 12.5 um
+     - 0.50%
+
+Sign-off read 6.28% on VDD at the same SRAM on the last final layout, with the old
+mesh and 175.5 mW for the whole top (run record "Top ECO: grid mends, slew,
+shift-mode hold and clock leaves"). The trial read about half of sign-off's figure
+at that point on the old mesh, since its cells and tiles drew no power. If that ratio
+holds, the new mesh reads about 1%, inside 2.5%. That is an estimate, and sign-off
+has not judged the new mesh.
+
+The top is fed from a regular bump array on M9. The bumps of one rail stand 50 um
+apart in both directions, one on every fourth M9 strap of the rail, and the rows of
+the two rails are offset by 25 um. The grid stage writes the bump points (a 16 um pad
+taken at five points along its strap) beside its database, and a committed copy
+(``flow/sca_top/power_sources.toml``, refreshed by ``make sca_top-bumps``) is
+sign-off's only feed for the top's drop.

@@ -1,4 +1,4 @@
-include = "signoff/sca_top.limits.toml"
+include = ["signoff/sca_top.limits.toml", "flow/sca_top/power_sources.toml"]
 design = "designs/sca_top.json"
 patience = 4
 
