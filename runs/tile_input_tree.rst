@@ -130,6 +130,8 @@ The second run, on the layout of commit 7e67b11, ends::
 
     PASS  slack        30 of 30 items passed
     PASS  ir           2 of 2 items passed
+        drop/VDD  0.18771 % (at most 0.5), 1.31 mV at place3475 (65.016, 121.23)
+        drop/VSS  0.14871 % (at most 0.5), 1.04 mV at clkbuf_1_0__f_clk_regs (52.11, 45.36)
     PASS  goals        1 of 1 items passed
     figures: ... die_area_um2=15695 cell_area_um2=8167.7 setup_slack_ns=0.003915
       hold_slack_ns=0.005847 ... outline_area=15695
