@@ -146,3 +146,53 @@ after repair at global route. Both gates stand at the die's west edge (x about
 hang on one gates tap behind two levels of the tree builder's buffers, fed by a
 tap wire of about 340 um from the source; the region's registers' tap is itself
 34 ps late with nothing to remove. Their own trees were not read.
+
+Sixth run: the make graph's build on the final views, and the large gates
+---------------------------------------------------------------------------
+
+From commit eede163 the make graph gives the top its tree, global route and
+detailed route on the tile's final views, and every clock gate of more than 96
+registers takes a buffer of its own from its region's wire, beside the gate,
+instead of a leaf of the gates' tap (23 gates). The main build folder ran it on
+the same placement, and its detailed route is the one carried on::
+
+    clock taps: 23 clock gates of more than 96 registers on buffers of their own
+    clock rebalance: the taps' registers 61.9 ps after the tiles' in the mean,
+      3 delay buffers ahead of each column's leaf
+    clock rebalance: 7 delay buffers of 22.8 ps each at SS, tiles' registers at 510.7 ps
+    clock rebalance: 0 delay buffers removed, 22 added
+    clock gates: 0 delay buffers removed and 61 added at global route, tiles' registers at 510.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - after balance at global route, ps at SS
+     - fifth run (trial)
+     - sixth run
+   * - tiles' clock pins
+     - 360.9 to 370.5
+     - 383.3 to 386.1
+   * - the west band's two late gates (``_73464_``, ``_73459_``)
+     - 588.9, 585.1
+     - 539.4, 536.4
+   * - top registers, least to most
+     - 444.5 to 588.9
+     - 473.4 to 584.4 (``clk_top_north_1_tap_out``)
+   * - setup and hold after repair at global route
+     - -35.0, -16.1
+     - -38.3, -27.5
+   * - overflow
+     - none
+     - none
+
+The two late gates came 50 ps earlier, but the north band's four taps came 18 to
+45 ps later than in the trial before balance (north_1 557.9 ps in the mean, 47 ps
+after the tiles' registers, with nothing to take out). The cause is where the new
+buffers stand: each sits beside its gate, 77 to 147 um from the last repeater of
+its region's wire (``clk_top_gate_7`` 108.5 um from ``wire21435`` in north_1,
+``clk_top_gate_8`` 147.3 um in north_2, eight buffers about 118 um each from
+``clk_top_east_wire_2``), so the shared net that also feeds the region's taps got
+that much more wire. Placed beside the gates' tap instead, each buffer would drive
+its own wire to the gate. That change was not run: the detailed route had
+started, and the spread over the top's registers is 111 ps here against 144 ps
+in the trial.
