@@ -32,9 +32,12 @@ if {$stage eq "place"} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 } else {
+  # The final views read the final SPEF. extract_parasitics alone leaves the
+  # timer without wire parasitics: views written so put the registers
+  # 125.4 ps behind the pin at SS, where the SPEF gives 176.1 ps, and their
+  # arcs lacked every wire of the block.
   set_propagated_clock [all_clocks]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_spef build/$level/final/$level.spef
 }
 # CLOCK LATENCY
 # The top balances its own registers to the block's, so the slow view comes

@@ -157,17 +157,26 @@ foreach region $regions {
   set wire [clock_path clk_top_${region}_wire BUFx16f_ASAP7_75t_$tag \
     [list $source_x $source_y {*}$corner $x $y] [dbu $trunk_stage] $source_net]
   # Gates of more than big_gate registers take a buffer of their own from the
-  # region's wire, beside the gate, instead of a leaf of the gates' tap: behind
-  # the tap's two levels of the tree builder's buffers and a tree of their own
-  # over 128 registers, two such gates of the west band's second region came
-  # 95 ps after the tiles' registers at global route, with no delay buffer
-  # ahead of them to take out (fifth trial on the tile's final views).
+  # region's wire instead of a leaf of the gates' tap: behind the tap's two
+  # levels of the tree builder's buffers and a tree of their own over 128
+  # registers, two such gates of the west band's second region came 95 ps
+  # after the tiles' registers at global route, with no delay buffer ahead of
+  # them to take out. The buffers stand where the gates' tap would, so that
+  # each drives its own wire to its gate: beside the gates, 77 to 147 um from
+  # the wire's last repeater, they made the net that feeds the region's taps
+  # that much longer, and the north band's taps came up to 45 ps later.
+  set gate_insts {}
+  foreach iterm $gates {
+    lappend gate_insts [$iterm getInst]
+  }
+  if {[llength $gate_insts]} {
+    lassign [centre_of $gate_insts] gates_x gates_y
+  }
   set shared_gates {}
   foreach iterm $gates {
     set gate [$iterm getInst]
     if {[llength [[[$gate findITerm GCLK] getNet] getITerms]] > $big_gate + 1} {
-      lassign [instance_centre $gate] gate_x gate_y
-      set net [clock_buffer clk_top_gate_[incr big_gates] BUFx16f_ASAP7_75t_$tag $gate_x $gate_y $wire]
+      set net [clock_buffer clk_top_gate_[incr big_gates] BUFx16f_ASAP7_75t_$tag $gates_x $gates_y $wire]
       $iterm disconnect
       $iterm connect $net
     } else {
