@@ -142,7 +142,12 @@ stay in the build folder and are not kept.
      - 8acd95a
      - tap wires along the channels; the bands cut in four; the taps balanced
        again with global-route parasitics; the top's registers by 592 ps, the
-       spread over both levels still 135 ps
+       spread over both levels still 135 ps; the large clock gates on buffers
+       of their own (sixth run, commit eede163)
+   * - Tile views: the final views without wire parasitics (``tile_views.rst``)
+     - cd62c42
+     - the final views read the final SPEF; the tile's registers lie 176.1 ps
+       behind its pin at SS, not 125.4 ps
 
 Figures of the level runs
 -------------------------
