@@ -123,11 +123,15 @@ foreach net [[ord::get_db_block] getNets] {
 report_clock_groups $tap_nets $build/reports/route_clock_groups.rpt
 
 # REPAIR AT GLOBAL ROUTE
-# Hold was repaired after the tree. Hold repair here updates the global
-# route after every buffer and took longer than the rest of the stage.
+# The balance above moves the clock by tens of ps after the tree stage's hold
+# repair: left to the ECO, functional hold read -40.3 ps here, and the ECO's
+# buffers cost it a whole detailed route of its own. Hold is repaired here
+# with the global route's parasitics, keeping setup, though each buffer
+# updates the global route.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold sca_top $hold_margin route
 global_route -start_incremental
 detailed_placement
