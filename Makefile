@@ -149,6 +149,18 @@ SCA_TOP_EARLY = build/sca_top/synth/sca_top.v
 SCA_TOP_EARLY_TARGET = sca_top-synth
 -include flow/sca_top/sca_top.mk
 
+# MODEL
+# The bit-exact model's tests, and the cycle model's throughput at the top
+# bench's job size (20 patches) over eight seeds, since the bench draws its
+# own activations.
+.PHONY: model
+model:
+	python3 -m pytest -q model
+	@for seed in 1 2 3 4 5 6 7 8; do \
+	  out=$$(python3 model/sca_cycle.py --patches 20 --seed $$seed) || exit 1; \
+	  echo "$$out" | sed -n "s/^FIGURE /seed $$seed: /p"; \
+	done
+
 # SIGN-OFF AND HAND-OFF
 # Every level from RTL to GDS, the sign-off of each, the tile first, and the
 # project's own checks.
