@@ -118,3 +118,19 @@ the old grid's worst point where sign-off read it, at about half of
 sign-off's figure, whose cells and tiles also draw power. Sign-off has not
 judged the new grid. The bump file keeps one bump on every fourth M9 strap of
 a rail, 50 um apart.
+
+The ECO's grid mends on the rebuilt grid
+----------------------------------------
+
+The ECO's grid step (``eco_grid.tcl``) mended two faults of the old grid on the
+routed database: V6 arrays at a 66 nm pitch and rails at the tiles' halo edge
+without via stacks. Run alone on the rebuilt top's tree-stage database (grid
+of the placement of commit 2c5a963, laid by ``pdn.tcl``), it finds neither::
+
+    eco grid: 0 V6 arrays laid again at a 78 nm pitch
+    eco grid: 0 via stacks laid on the rails at the edge of the tiles' halo
+    eco grid: 0 signal nets meet the new stacks and are routed again
+
+The step is removed from the ECO in the commit that adds this section, since
+the grid comes right from ``pdn.tcl``. Sign-off has not yet judged the rebuilt
+grid.

@@ -2,8 +2,7 @@
 # Sourced by flow/common/eco.tcl inside the incremental global route, before
 # the repairs. eco_edit_nets returns the signal nets whose wires must go, so
 # that the ECO routes them again.
-source flow/sca_top/eco_grid.tcl
-set eco_edit_nets $eco_grid_nets
+set eco_edit_nets {}
 
 # CLOCK LEAVES OVER THE SLEW LIMIT
 # Sign-off holds clock-pin slew to 60 ps at the typical corner. On the first

@@ -39,7 +39,7 @@ $(eval $(call content_stamp,$(TOP)/stamps/cts,flow/sca_top/cts.tcl flow/sca_top/
 $(eval $(call content_stamp,$(TOP)/stamps/route,flow/sca_top/route.tcl flow/sca_top/detours.tcl flow/common/shift_hold.tcl \
   flow/sca_top/clock_trunk.tcl flow/common/clock_tree.tcl flow/sca_top/func.sdc $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP)/stamps/detail,flow/sca_top/detail_route.tcl flow/sca_top/func.sdc $(TOP_COMMON)))
-$(eval $(call content_stamp,$(TOP)/stamps/eco,flow/common/eco.tcl flow/common/shift_hold.tcl flow/common/judge.tcl flow/common/clock_tree.tcl flow/common/eco_setup.tcl flow/common/eco_route.tcl flow/common/eco.sh flow/common/extract.tcl flow/common/cut_resistance.tcl flow/sca_top/eco_access_nets.txt flow/sca_top/eco_edits.tcl flow/sca_top/eco_grid.tcl flow/sca_top/func.sdc \
+$(eval $(call content_stamp,$(TOP)/stamps/eco,flow/common/eco.tcl flow/common/shift_hold.tcl flow/common/judge.tcl flow/common/clock_tree.tcl flow/common/eco_setup.tcl flow/common/eco_route.tcl flow/common/eco.sh flow/common/extract.tcl flow/common/cut_resistance.tcl flow/sca_top/eco_access_nets.txt flow/sca_top/eco_edits.tcl flow/sca_top/func.sdc \
   $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP)/stamps/supply,flow/sca_top/tile_supply.tcl $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP)/stamps/vt,flow/common/eco_vt.tcl flow/common/judge.tcl flow/common/eco_setup.tcl flow/common/extract.tcl flow/common/cut_resistance.tcl flow/sca_top/func.sdc \
