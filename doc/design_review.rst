@@ -3,10 +3,19 @@ Design review
 
 The architecture was reviewed before design work, against the requirements alone,
 by working concrete cases through it. Each finding below has its failing case, the
-fix now in the specification, and the test or run that covers it. Bench runs are named as the sign-off tool names them
-(``test=NAME``); the top bench is ``tb/sca_top_tb.sv`` and the tile bench
-``tb/sca_tile_tb.sv``. Rows 15 to 18 were worked through later against the
-specification, and row 16 showed no fault.
+fix now in the specification, and the test or run that covers it.
+
+Rows 1 to 14 are the findings of the plan's review (Kirkstone-SCA design review) in
+its order: rows 1 to 5 from its section Ordinary operation, rows 6 to 11 from Limits,
+errors and mode changes, and rows 12 to 14 from Budgets. Row 5 was raised under
+Budgets as well and is listed once. Rows 15 to 18 were worked through later against
+the specification, and row 16 showed no fault.
+
+Bench runs are named as the sign-off tool names them (``test=NAME``). The top bench is
+``tb/sca_top_tb.sv`` and the tile bench ``tb/sca_tile_tb.sv``. Sign-off's ``gatesim``
+check runs every bench run again on the synthesized and final netlists, and
+``own-reset-xcheck`` is the project's four-state reset check in
+``flow/own_checks.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +33,8 @@ specification, and row 16 showed no fault.
      - Eight requantizers, one per output channel, so a patch drains in 64 cycles. A
        fence product is granted only into a shadow that has been read.
      - top bench ``test=layers`` (both seeds run jobs of 3, 8 and 28 input channels,
-       bit-exact), the workload figure, and the tile bench's ``test=shadow_full``
+       bit-exact), top bench ``test=workload`` (its figure), tile bench
+       ``test=shadow_full``
    * - 2
      - A global patch fence leaves half of the banks idle for 3 to 6 cycles a patch.
      - moderate
@@ -34,7 +44,8 @@ specification, and row 16 showed no fault.
      - The credit loop of about six cycles used up a 6-entry queue.
      - moderate
      - Queue depth from the cycle model with the RTL's latencies.
-     - cycle model, workload figure
+     - cycle model (run record "Cycle model: dispatch policy and queue depth"), top
+       bench ``test=workload``
    * - 4
      - One tap-weight set a push cycle paired the tail of channel 0 with channel 1's
        weights.
@@ -54,16 +65,19 @@ specification, and row 16 showed no fault.
      - serious
      - Synchronous resets are unmapped before ``clockgate``, so each gated group's
        enable includes its reset, and synthesis stops if a flop with both reaches it.
-     - top bench ``test=compute_reset`` on the netlists (gate simulation), and the
-       synthesis script's stop
+     - top bench ``test=compute_reset`` (a fresh job after a reset over nonzero
+       accumulators) and ``test=fabric_reset`` (programmed registers read 0 after
+       ``hresetn``), tile bench ``test=reset``, all three also on the netlists in
+       ``gatesim``, ``own-reset-xcheck`` on the netlists, and the synthesis script's stop
    * - 7
      - A synchronizer on ``hresetn`` lost the first AHB transfer after reset.
      - serious
      - ``hresetn`` used as delivered and timed as a synchronous input.
      - top bench ``test=fabric_reset`` (write and read in the first cycle after
-       ``hresetn`` rises)
+       ``hresetn`` rises), and the power-up reset at the start of every top bench test
+       (a status read, a START and a write in the first cycles after ``hresetn``)
    * - 8
-     - ``hresetn`` alone cleared a scale under a running job; ``rst_n`` alone left
+     - ``hresetn`` alone cleared a scale under a running job, and ``rst_n`` alone left
        START pending.
      - serious
      - START copies the whole configuration into the compute domain, each domain's
@@ -73,7 +87,7 @@ specification, and row 16 showed no fault.
    * - 9
      - Busy, returned through synchronizers, read idle for 7.5 ns after START.
      - serious
-     - ``BUSY`` is set by the START write in the ``hclk`` domain; the channel check is
+     - ``BUSY`` is set by the START write in the ``hclk`` domain. The channel check is
        made there too, and writes while busy get ERROR.
      - top bench ``test=registers`` (status read right after START, refused
        29-channel layer)
@@ -95,7 +109,8 @@ specification, and row 16 showed no fault.
        its M4 stripes run parallel to the M5 straps.
      - serious
      - Every macro upright, the weight macros in the west band's inner column.
-     - floorplan check in CI (macro orientation), sign-off macros and grid checks
+     - floorplan check in CI (``scripts/check_floorplan.tcl``, item orientation),
+       sign-off's ``macros`` and ``grid`` checks
    * - 13
      - The throughput of eight patches read 66% with one-off ingest and drain counted,
        against 76.5% in steady state.
@@ -107,7 +122,8 @@ specification, and row 16 showed no fault.
        against 6,000 planned.
      - moderate
      - Sizes and outlines recomputed, then replaced by the trial synthesis.
-     - trial synthesis (run record "Trial synthesis of the tile")
+     - trial synthesis (run records "Trial synthesis of the tile" and "Trial synthesis
+       of the top level")
    * - 15
      - A product of bank ``b`` written to another lane can still be queued when the
        fence of ``b`` passes in lane ``b``. It then waits forever for the old parity, and

@@ -166,25 +166,26 @@ Top-level ports
    * - ``scan_en``
      - in
      - 1
-     -
+     - static
      - scan shift enable
    * - ``test_mode``
      - in
      - 1
-     -
+     - static
      - holds the ``rst_n`` synchronizer in bypass
    * - ``scan_in``
      - in
      - 36
-     -
+     - ``clk``, bit 35 ``hclk``
      - scan chain inputs
    * - ``scan_out``
      - out
      - 36
-     -
+     - ``clk``, bit 35 ``hclk``
      - scan chain outputs, tied low in the RTL
 
-``scan_en`` and ``test_mode`` must be low in functional operation. The scan chains are
+``scan_en`` and ``test_mode`` must be low in functional operation. In scan shift both
+are held high, with ``rst_n`` high, and both clocks run at 100 MHz. The scan chains are
 stitched in the layout flow, so the RTL reads no ``scan_in`` bit and drives every
 ``scan_out`` bit low.
 
@@ -193,8 +194,13 @@ Handshakes
 
 A beat is transferred at a rising ``clk`` edge where its valid and ready are both high.
 On the activation port ``act_phase`` must also be high, so that an activation beat is
-only taken in the compute cycle that ends on a pixel-clock edge. A source must hold
-its data and first flag while valid is high and the beat has not been transferred.
+only taken in the compute cycle that ends on a pixel-clock edge. ``act_phase`` must be
+high in every other cycle and never in two cycles in a row, because ``act_ready`` does
+not yet count a beat taken in the cycle before. A source must hold its data and first
+flag while valid is high and the beat has not been transferred. In the same way, once
+``res_valid`` is high it stays high, with ``res_data`` and ``res_last`` unchanged, until
+the beat is transferred or a compute reset begins. Every top bench test checks that
+``res_data`` and ``res_last`` hold.
 ``act_ready``, ``wgt_ready`` and ``res_valid`` do not depend combinationally on any input.
 
 Activation stream
@@ -213,10 +219,12 @@ Bytes 4 to 15 of the seventh beat of each channel are ignored. ``act_first`` is 
 the first beat of each patch and low on every other beat.
 
 The port accepts beats only while a job runs and the job still has patches to take
-in. At the start of each job, and after ``rst_n``, the port drops beats (takes and
-discards them) until a beat with ``act_first`` high. A beat with ``act_first`` high
+in, so ``act_ready`` stays low after ``rst_n`` until a job starts. At the start of each
+job, and again after each complete patch, the port drops beats (takes and discards
+them) until a beat with ``act_first`` high. A beat with ``act_first`` high
 always starts a new patch: if it arrives before the current patch is complete, the
-incomplete patch is discarded and its buffer half is written again from the start.
+incomplete patch is discarded and its buffer half is written again from the start
+(top bench ``test=restart``, and ``test=compute_reset`` for a halo cut by ``rst_n``).
 The port takes a patch only into a free half of the activation buffer, so
 ``act_ready`` is low while both halves hold patches that have not been read.
 
@@ -232,14 +240,23 @@ channels 0 to ``CHANNELS - 1``. In beat ``5 * c + k`` (``k`` from 0 to 4):
 * byte ``8 + o`` is ``W[o][c]`` of tap ``2 * k + 1`` for ``k`` below 4, and is ignored for ``k = 4``.
 
 ``wgt_first`` is high on the first beat of a kernel group. The group is written to the
-weight bank named by ``wgt_bank`` on that beat; ``wgt_bank`` is ignored on later beats.
-Beats after the 140th of a group (more than 28 channels) are dropped. After ``rst_n``
-the port drops beats until a beat with ``wgt_first`` high.
+weight bank named by ``wgt_bank`` on that beat, and ``wgt_bank`` is ignored on later
+beats. A beat with ``wgt_first`` high always starts a new group at channel 0, even if
+the previous group is incomplete. Beats after the 140th of a group (more than 28
+channels) are dropped (top bench ``test=layers``). After ``rst_n`` the port drops beats
+until a beat with ``wgt_first`` high.
 
 There are two weight banks, so a kernel group can be loaded while a job runs on the
-other one. The port holds a beat (``wgt_ready`` low) while a job runs that reads the
-bank the beat is written to. A job started while its own bank is still being loaded
-reads whatever the bank holds at each read, so software must finish the load first.
+other one (top bench ``test=restart``). The port holds a beat (``wgt_ready`` low)
+while a job runs that reads the bank the beat is written to. A job started while its
+own bank is still being loaded reads whatever the bank holds at each read, so
+software must finish the load first.
+
+Out of reset and without a job, ``wgt_ready`` is high in every cycle. It is low for
+two cycles as a job starts. While a job runs, it rises only for a beat that has been
+offered for two cycles with ``wgt_ready`` low and is not for the job's bank, and it
+falls after each transfer, so the port takes at most one beat in three cycles during
+a job.
 
 Result stream
 -------------
@@ -285,45 +302,63 @@ not listed read as 0 and ignore writes.
    * - offset
      - name
      - access
+     - reset
      - fields
    * - 0x000
      - ``INFO``
      - RO
+     - 0x0008_1C10
      - [7:0] lanes a tile (``LANES``), [15:8] maximum input channels (28), [23:16] output channels (8)
    * - 0x004
      - ``CONTROL``
      - WO
-     - [0] ``START``: writing 1 starts a job. Reads as 0.
+     - 0
+     - [0] ``START``: writing 1 starts a job (see Jobs). Reads as 0.
    * - 0x008
      - ``STATUS``
      - R, W1C
+     - 0, bits 4 and 5 from the compute side
      - [0] ``BUSY`` (RO), [1] ``DONE``, [2] ``REFUSED``, [3] ``ABORTED``,
        [4] ``ENGINE_ACTIVE`` (RO), [5] ``ENGINE_RESET`` (RO)
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
+     - 0
      - [1] ``DONE``, [2] ``REFUSED``, [3] ``ABORTED``
    * - 0x010
      - ``CHANNELS``
      - RW
+     - 0
      - [5:0] input channels of the job, 1 to 28
    * - 0x014
      - ``PATCHES``
      - RW
+     - 0
      - [15:0] patches in the job, 1 to 65535
    * - 0x018
      - ``OPTIONS``
      - RW
+     - 0
      - [0] ``RELU``, [1] ``WEIGHT_BANK`` (the bank that the job reads)
    * - 0x020 + 4 * o
      - ``QUANT[o]``, ``o`` = 0 to 7
      - RW
+     - 0
      - [15:0] ``SCALE``, [20:16] ``SHIFT`` of output channel ``o``
 
-Every RW register resets to 0 on ``hresetn``. ``DONE``, ``REFUSED`` and ``ABORTED`` are
-sticky and are cleared by writing 1 to them. ``irq`` is high while any sticky bit is
-set together with its ``IRQ_ENABLE`` bit; it is a registered output and follows a
-change of either register one ``hclk`` cycle after the write's data phase.
+Offset 0x01C and every offset from 0x040 up are not in the map. Every RW register and
+every ``STATUS`` bit of the register domain resets on ``hresetn``. ``ENGINE_ACTIVE`` and
+``ENGINE_RESET`` show the compute side's state through synchronizers and are not
+changed by ``hresetn``, so right after power-up ``STATUS`` reads 0x20 until the compute
+side's reset handshake has closed. Reads have no side effects. ``DONE``, ``REFUSED`` and
+``ABORTED`` are sticky and are cleared by writing 1 to them. Writing 0 to a sticky bit,
+or anything to a read-only bit, has no effect (top bench ``test=registers``).
+
+``irq`` is high exactly while a sticky bit and its ``IRQ_ENABLE`` bit are both set, and
+low while ``hresetn`` is low. It comes from a flip-flop that loads the registers' next
+values, so it changes on the same ``hclk`` edge as the bits that drive it: at the end of
+a write's data phase, or at the end of the cycle of the event that sets a sticky bit
+(top bench ``test=registers``).
 
 Transfers
 ~~~~~~~~~
@@ -348,7 +383,12 @@ then both high) and has no effect when:
 
 The response is decided in the address phase from the register state, so that
 ``ahb_readyout`` and ``ahb_resp`` come from flip-flops and do not wait for
-``ahb_wdata``.
+``ahb_wdata``. ``BUSY`` is taken there as a status read in the same address phase
+would return it. A configuration write or START whose address phase falls in the data
+phase of an accepted START therefore gets ERROR. A configuration write whose address
+phase falls in the cycle in which ``BUSY`` clears is taken, and so is a START in the
+cycle in which ``BUSY`` clears with ``DONE``. ``ENGINE_ACTIVE``, ``ENGINE_RESET`` and the
+start request are taken as they stand in the address phase.
 
 Writes to ``STATUS`` and ``IRQ_ENABLE`` are always taken.
 
@@ -356,6 +396,12 @@ Writes to ``STATUS`` and ``IRQ_ENABLE`` are always taken.
 holds that value until the next such read. Idle cycles, write data phases and both
 cycles of an ERROR response show the data of the last good read. From the first
 ``hclk`` edge with ``hresetn`` low it reads 0, until the first read after the reset.
+Every top bench test checks ``ahb_rdata`` in every ``hclk`` cycle outside read data
+phases.
+
+An address phase in a cycle with ``hresetn`` low is not taken. Its data phase, like
+every cycle while ``hresetn`` is low, shows ``ahb_readyout`` high, OKAY and
+``ahb_rdata`` 0.
 
 Jobs
 ~~~~
@@ -364,17 +410,19 @@ A write of 1 to ``START`` that gets OKAY either starts or refuses a job, at the 
 its data phase:
 
 * With ``CHANNELS`` outside 1 to 28 or ``PATCHES`` equal to 0 the job is refused:
-  ``REFUSED`` is set and nothing else changes.
+  ``REFUSED`` is set and nothing else changes, whatever ``ENGINE_RESET`` shows
+  (top bench ``test=registers``, with 29, 0 and 63 channels and with 0 patches).
 * Otherwise ``BUSY`` is set, and the job's configuration (``CHANNELS``, ``PATCHES``,
   ``OPTIONS`` and the eight ``QUANT`` registers) is captured as it stands at that edge.
   The job runs with the captured values, whatever is later written to the registers
   and even if ``hresetn`` follows.
-* If ``ENGINE_RESET`` is set in the data phase (the compute side entered reset after
-  the address phase was answered), no job starts, ``ABORTED`` is set and ``BUSY`` stays
-  clear. No start request is raised, so the job cannot start once the reset has ended.
+* If ``ENGINE_RESET`` is set in the data phase of a job that would start (the compute
+  side entered reset after the address phase was answered), no job starts, ``ABORTED``
+  is set and ``BUSY`` stays clear. No start request is raised, so the job cannot start
+  once the reset has ended.
 
 A status read in the data phase right after a START that starts a job reads
-``BUSY`` = 1. The job takes in
+``BUSY`` = 1 (every top bench test that starts a job). The job takes in
 ``PATCHES`` patches on the activation port and gives ``PATCHES * 32`` beats on the result
 port. When its last result beat has been transferred, the compute side reports
 completion, and ``BUSY`` is cleared and ``DONE`` set in the same ``hclk`` cycle, a few
@@ -392,11 +440,15 @@ Resets
      - register domain (``hclk``)
    * - ``rst_n`` low
      - From the fourth ``clk`` edge after ``rst_n`` falls the compute domain is in reset. A
-       running job is lost, the tiles, queues and buffers are cleared, and
-       ``act_ready``, ``wgt_ready`` and ``res_valid`` are low from the first cycle of
-       the internal reset to its end. Counting cycles by the ``clk`` edge that starts
-       them, with ``rst_n`` falling in cycle C and rising in cycle R, the internal reset
-       covers cycles C + 3 to R + 2, and R + 3 is the first cycle out of reset.
+       running job is lost with its activation beats and any results not yet
+       transferred. The tiles' queues and accumulators, both activation buffer halves
+       and the result ring are emptied. The weight banks keep what they hold, but the
+       rest of a kernel group cut by the reset is dropped, so that group must be sent
+       again from its first beat. ``act_ready``, ``wgt_ready`` and ``res_valid`` are low
+       from the first cycle of the internal reset to its end. Counting cycles by the
+       ``clk`` edge that starts them, with ``rst_n`` falling in cycle C and rising in
+       cycle R, the internal reset covers cycles C + 3 to R + 2, and R + 3 is the first
+       cycle out of reset (top bench ``test=compute_reset``).
      - ``ENGINE_RESET`` is set a few ``hclk`` cycles later. If ``BUSY`` was set it is
        cleared, and ``ABORTED`` is set. A START that the compute side has not yet taken
        is withdrawn, and its job never runs. START gets ERROR while ``ENGINE_RESET`` is
@@ -404,7 +456,9 @@ Resets
    * - ``rst_n`` high
      - The internal reset ends on the third ``clk`` edge after ``rst_n`` rises. The
        ports then follow their rules from reset: activations and weights are dropped
-       until a first beat, and results start at a patch boundary. No job is taken
+       until a first beat, and results start at a patch boundary. In cycle R + 3
+       every ready and valid output is still low. ``wgt_ready`` is high from R + 4,
+       and ``act_ready`` stays low until a job runs. No job is taken
        until the register domain has acknowledged the reset.
      - ``ENGINE_RESET`` clears a few ``hclk`` cycles after the acknowledgement, and
        START is taken again from that cycle on.
@@ -413,15 +467,17 @@ Resets
        configuration captured at START, whether or not the compute side had taken it
        when ``hresetn`` fell. Its completion is not reported.
      - Every register resets: ``BUSY`` and the sticky bits are cleared, and
-       ``IRQ_ENABLE`` and the configuration registers read 0. The bus sees
-       ``ahb_readyout`` high and OKAY. An accepted START and its captured
-       configuration are kept.
+       ``IRQ_ENABLE`` and the configuration registers read 0. ``irq`` is low. The bus
+       sees ``ahb_readyout`` high, OKAY and ``ahb_rdata`` 0, and a transfer whose data
+       phase meets ``hresetn`` is abandoned. An accepted START and its captured
+       configuration are kept (top bench ``test=fabric_reset``).
    * - ``hresetn`` high
      - no effect
      - Transfers are taken from the first ``hclk`` edge after release, and a read in
        that cycle returns the registers' reset values. START gets ERROR while a START
        accepted before the reset is still waiting for the compute side and while
-       ``ENGINE_ACTIVE`` is set, so it is taken again once that job has completed.
+       ``ENGINE_ACTIVE`` is set, so it is taken again once that job has completed
+       (top bench ``test=fabric_reset``, both seeds).
 
 After power-up ``rst_n`` has no minimum width. A low pulse that the synchronizer
 catches at a ``clk`` edge gives an internal reset of at least one ``clk`` cycle, with
@@ -472,59 +528,100 @@ the first three ``clk`` cycles, until the reset reaches their registers, and low
 cycle 3 to the end of the internal reset, as the ``rst_n`` low row of the reset table
 gives for ``rst_n`` falling in cycle 0.
 
+Every top bench test begins this way, with both resets at their minimum widths, a
+status read, a START and a write in the first ``hclk`` cycles after ``hresetn``, and an
+activation and a weight beat offered in the first cycle out of the internal reset.
+The project's four-state reset check (``own-reset-xcheck``, on the RTL and the final
+netlists) holds both resets low for six ``hclk`` cycles and checks that no ready,
+valid, last, bus response or ``irq`` output is unknown after that.
+
 Where requests meet
 -------------------
 
+A test named in the last column is a top bench test unless it says tile bench. Where
+the column is empty no bench test sets up the case.
+
 .. list-table::
    :header-rows: 1
+   :widths: 30 50 20
 
    * - case
      - outcome
+     - test
    * - products of several lanes for one accumulator bank in one cycle
-     - one is accumulated; the bank's round-robin arbiter picks it, and the other lanes
+     - One is accumulated. The bank's round-robin arbiter picks it, and the other lanes
        hold their product and ask again next cycle. After ``rst_n`` the lowest-numbered
        lane that asks is granted first (see Timing at the tile pins). Every product is
        accumulated exactly once, so the result does not depend on the order. In
        ``sca_top`` the feed writes every product of bank ``b`` to lane ``b``, so each
        arbiter sees one lane and its order never shows at the top's pins.
+     - tile bench ``test=one_bank``, ``test=reset``
    * - products for one output pixel in consecutive cycles
-     - each adds to the value that the previous one wrote
-   * - a write and a read of one SRAM macro in one cycle
-     - never issued: each activation buffer half, weight bank and result macro is
-       written and read in separate cycles by construction, as described in the
-       specification. At the result macros the drain's write has fixed priority over
-       the result port's read, which waits a cycle. No unit of the top keeps a
-       priority state, so nothing depends on the order after a reset.
+     - Each adds to the value that the previous one wrote.
+     - tile bench ``test=one_pixel``
+   * - a write and a read of an activation buffer half or a result macro in one cycle
+     - Never issued. The ingest writes only a free half and the feed reads only a full
+       one. At the result macros the drain's write has fixed priority over the result
+       port's read, which waits a cycle.
+     - ``test=backpressure``
+   * - a weight beat written to the bank that the weight loader reads in the same cycle
+     - The beat is written, and the read returns no new word. This happens only where
+       the word read is not used. In the first ten cycles out of every compute reset,
+       the weight loader can read up to ten words of the bank that the last job used
+       (either bank after power-up) into the tiles' tap-weight sets. As a job starts,
+       it can issue one or two reads of the new job's bank that are discarded. Every
+       job loads the tap-weight sets again before its first product, so neither the
+       bank nor any result changes. While a job runs, the port holds beats for the
+       job's bank.
+     -
    * - a kernel group written to the bank that a running job reads
-     - the beat waits until the job completes
+     - The beat waits until the job completes.
+     - ``test=restart``
    * - a configuration write or START during a job
-     - ERROR, no effect
+     - ERROR, no effect.
+     - ``test=registers``
+   * - a configuration write or START with its address phase in the data phase of an
+       accepted START, or in the cycle in which ``BUSY`` clears
+     - ERROR right behind START, because ``BUSY`` is already set. Taken in the cycle in
+       which ``BUSY`` clears, except START when ``BUSY`` clears with ``ABORTED`` (see
+       Transfers).
+     -
    * - a status write of 1 to a sticky bit in the cycle that sets it
-     - the bit stays set (the event wins)
+     - The bit stays set (the event wins), and ``irq`` follows it. An ``IRQ_ENABLE``
+       write in that cycle acts on ``irq`` together with the event.
+     -
    * - ``rst_n`` during a beat transfer
-     - a beat taken before the internal reset is lost with the job; from the first
-       cycle of the internal reset no beat is taken or offered
+     - A beat taken before the internal reset is lost with the job. From the first
+       cycle of the internal reset no beat is taken or offered.
+     - ``test=compute_reset``
    * - ``hresetn`` during a bus transfer
-     - the transfer is abandoned, the register write does not happen
+     - The transfer is abandoned, and the register write or START does not happen.
+     - ``test=fabric_reset``
    * - ``hresetn`` in the cycles right after START
-     - the job runs to completion with the configuration captured at START, and its
+     - The job runs to completion with the configuration captured at START, and its
        completion is not reported. Registers read their reset values from the first
        cycle after ``hresetn``, configuration writes are taken and do not reach the job,
        and START gets ERROR until the job has completed.
+     - ``test=fabric_reset`` seed 2
    * - ``rst_n`` pulse of one or two ``clk`` cycles, shorter than an ``hclk`` period
-     - as for a long compute reset, ``ENGINE_RESET`` is set for at least one ``hclk``
-       cycle, and ``BUSY`` is cleared with ``ABORTED``
+     - As for a long compute reset, ``ENGINE_RESET`` is set for at least one ``hclk``
+       cycle, and ``BUSY`` is cleared with ``ABORTED``.
+     - ``test=compute_reset`` seed 2
    * - a second ``rst_n`` before ``ENGINE_RESET`` has cleared
      - ``ENGINE_RESET`` stays set, or is set again, for at least one ``hclk`` cycle after
-       the second reset, and no job is taken before it clears
+       the second reset, and no job is taken before it clears.
+     -
    * - ``ENGINE_RESET`` rising in the data phase of START
      - OKAY, no job starts, ``ABORTED`` is set and ``BUSY`` stays clear. A status read
        in the next data phase returns ``ENGINE_RESET`` and ``ABORTED``. This holds for
-       the shortest ``rst_n`` pulse as well.
+       the shortest ``rst_n`` pulse as well. A START that would be refused is refused
+       as usual.
+     - ``test=compute_reset`` seed 1
    * - a ``STATUS`` write with bit 5 (``ENGINE_RESET``) set, just before START or in its
        data phase, or a ``CONTROL`` write with bits 0 and 5 set
-     - order free: ``ENGINE_RESET`` is read-only and ignores writes, so the job starts
-       as usual
+     - Order free. ``ENGINE_RESET`` is read-only and ignores writes, so the job starts
+       as usual.
+     - ``test=registers``
    * - ``rst_n`` while an accepted START crosses to the compute side, from a few ``clk``
        cycles before the end of its data phase until the register port has seen
        ``ENGINE_ACTIVE``
@@ -534,6 +631,10 @@ Where requests meet
        ``ENGINE_RESET`` is set, ``BUSY`` is cleared with ``ABORTED``, no result is
        offered, and the job does not start after the reset. This holds for the first
        START after ``ENGINE_RESET`` clears from an earlier reset as well.
+     - ``test=compute_reset`` seed 1
+
+No unit of the top keeps a priority state, so nothing at the top's pins depends on an
+order kept from before a reset.
 
 Tile interface
 --------------
@@ -573,7 +674,8 @@ of index ``i`` with width ``n`` is bits ``[n * i + n - 1 : n * i]``.
    * - ``push_slot_valid``
      - in
      - 3
-     - activation slot holds an activation
+     - activation slot holds an activation, not read by the tile (a slot is read only
+       through a queue write that names it)
    * - ``push_slot_act``
      - in
      - 24
@@ -678,32 +780,41 @@ A value at the pins in cycle ``t`` is captured at the end of cycle ``t``.
   pins in cycle ``t + 1`` or later, and by none before. So a set must not be loaded
   before the last record that names it for its old channel has been sent.
 * Queue and pop. Each lane's queue holds ``QUEUE_DEPTH`` entries besides its head and
-  product registers. ``pop[l]`` is high for one cycle for every entry that leaves lane
-  ``l``'s queue storage, so the source regains one credit a pop. A fence entry counts
-  like any other.
+  product registers. ``pop[l]`` is high for one cycle, in the cycle after an entry leaves
+  lane ``l``'s queue storage, so the source regains one credit a pop. A fence entry counts
+  like any other. An entry written at the end of cycle ``t + 1`` can leave in cycle
+  ``t + 2`` at the earliest, so its pop comes in cycle ``t + 3`` at the earliest (checked
+  in every tile bench test).
 * Accumulate. The product register of a lane asks for bank ``{y[1:0], x[1:0]}`` of its
   pixel; the bank's round-robin arbiter grants one request a cycle, and an ungranted
   lane keeps its product. A product of the other patch parity than the bank's is not
-  granted. A fence product is granted only when the bank's shadow is free; in the
+  granted. A fence product is granted only when the bank's shadow is free. In the
   cycle after it is accumulated the bank copies its four accumulators into its shadow,
-  clears them and changes its parity.
+  clears them and changes its parity. The bank grants nothing in the cycle in which it
+  accumulates the fence product or in the copy cycle. Next-patch products that reach
+  the arbiter ahead of the fence are checked in tile bench ``test=fence``, and a fence
+  held on a full shadow in ``test=shadow_full``.
 * Grant order. Among the lanes that ask and may be granted, the arbiter grants the
   lowest-numbered lane above the last one it granted, or the lowest-numbered lane if
-  none is above. Its state changes only in cycles with a request, so it holds through
-  idle cycles. The reset clears it, so the first grant after ``rst_n`` goes to the
-  lowest-numbered lane that asks, and lane 0 has the first turn.
+  none is above. Its state changes only in cycles in which it grants, so it holds
+  through idle cycles. The reset clears it, so the first grant after ``rst_n`` goes to
+  the lowest-numbered lane that asks, and lane 0 has the first turn (tile bench
+  ``test=one_bank`` and ``test=reset``).
 * Drain. A read at the pins in cycle ``t`` gives ``drain_data`` in cycle ``t + 2``. A read
   with ``drain_last`` high in cycle ``t`` frees every shadow at the end of cycle ``t + 1``.
   ``shadow_ready`` in cycle ``t`` is the AND of the banks' shadow-full flags at the end
   of cycle ``t - 2``, so after ``drain_last`` in cycle ``t`` it may stay high up to cycle
-  ``t + 2``.
+  ``t + 2``. ``drain_data`` holds its value between reads. A pixel that received no
+  product in the patch reads 0. Every tile bench test checks these latencies.
 * Reset. ``rst_n`` is registered at the pin like the other inputs. With ``rst_n`` low at
   the pins in cycle ``t``, every queue, head, product and bank input register empties
   at the end of cycle ``t + 1``, every accumulator and shadow flag clears, both
   parities return to 0, every arbiter returns to its reset order, and ``pop`` and
   ``shadow_ready`` are low from cycle ``t + 2``.
-  Tap-weight sets and shadow contents keep their values. A push record, weight load or
-  drain read at the pins in cycle ``t + 1`` is dropped, and one at the pins in cycle
-  ``t`` may be lost with the reset. At power-up the outputs hold unknown values until
+  Tap-weight sets, shadow contents and ``drain_data`` keep their values. A push record,
+  weight load or drain read at the pins in cycle ``t + 1`` is dropped. A push record at
+  the pins in cycle ``t`` is lost with the reset, while a weight load or drain read there
+  still takes effect. At power-up the outputs hold unknown values until
   the reset has reached them, so with ``rst_n`` low from the first cycle, ``pop`` and
-  ``shadow_ready`` are defined from cycle 2.
+  ``shadow_ready`` are defined from cycle 2, and ``drain_data`` from two cycles after
+  the first read (tile bench ``test=reset``).

@@ -173,8 +173,12 @@ read data, so a read asked for in cycle ``t`` returns its data in cycle ``t + 3`
   is written and read in one cycle.
 * Weight banks. Bank ``b`` is one ``sca_sram_256x128``. Beat ``5c + k`` of a kernel group
   is written at address ``8c + k``. The weight loader reads the same addresses. The
-  weight port holds beats for the bank that a running job reads, so no bank is
-  written and read in one cycle.
+  weight port holds beats for the bank that a running job reads, so a job's reads
+  never meet a write. Outside a job they can: after every compute reset the loader
+  reads up to ten words from job registers without reset, and as a job starts it
+  issues one or two reads that it throws away. A weight beat written to that bank in
+  the same cycle is written, and the read returns no new word. Those words only reach
+  tap-weight sets that every job loads again before use, so no result changes.
 * Result buffer. Even pixels are in one macro and odd pixels in the other, as 64-bit
   words of eight channels, and result beat ``k`` of a patch is the two words at one
   address of the ring. The drain writes both macros in the same cycle, once every two
