@@ -248,3 +248,56 @@ core (target 53%, fails) and 7.1% SLVT cells (4,064 of 56,925).
 The picture (``scripts/layout_boxes.tcl`` and ``scripts/layout_picture.py`` on
 the second run's database) shows the cells of the detail-routed top before the
 ECO, fill left out.
+
+Rebuild on the corrected tile views
+-----------------------------------
+
+The make graph's detailed route of commit f5c6f4a (12 threads), on the route
+stage's database of the same commit: the placement of commit 2c5a963, the tree
+on the tile's corrected final views (run record "Tile views: the final views
+without wire parasitics"), functional and shift-mode hold repaired at global
+route (515 and 16 buffers, hold +6.4 ps, setup -17.5 ps with both corners in
+the session), no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - time
+   * - pin access
+     -
+     - 2 min
+   * - 0th
+     - 16,994
+     - 20 min 54 s
+   * - 1st
+     - 3,008
+     - 28 min 14 s
+   * - 2nd
+     - 2,423
+     - 14 min 03 s
+   * - 3rd
+     - 204
+     - 9 min 57 s
+   * - 4th
+     - 43
+     - 6 min 12 s
+   * - 5th and 6th (guides tiles)
+     - 34, 34
+     - 6 min 16 s, 6 min 51 s
+   * - 7th (stubborn tiles)
+     - 37
+     - 21 min 38 s
+   * - 8th (guides tiles)
+     - 16
+     - 3 min 10 s
+
+In all 1 h 57 min, 1,044,327 um of wire. The 16 left are 7 M3 spacings from
+signal nets to VSS and 9 shorts to VDD or VSS, six of them on one gated clock
+net (``clonenet_1__37959_``); the ECO's routing takes them on. The router's
+peak memory was 47.7 GB, on a machine of 47 GB: the stubborn-tiles iteration
+at 12 threads grew from about 27 GB to 46.5 GB, and the run finished only
+because an 8 GB swap file was added by hand during it. Nothing else may run
+beside this stage at 12 threads, and the thread count of the stage is to come
+down before a release run.
