@@ -144,6 +144,12 @@ stay in the build folder and are not kept.
        again with global-route parasitics; the top's registers by 592 ps, the
        spread over both levels still 135 ps; the large clock gates on buffers
        of their own (sixth run, commit eede163)
+   * - Top rebuild on the corrected tile views: ECO, Vt stage and final layout
+       (``top_rebuild.rst``)
+     - c1bd210
+     - flat timing agrees with the views (setup +17.4 ps at SS); hold -25.6 ps at
+       FF, skew over both levels 156.1 ps and insertion 607.5 ps stay open; 15
+       routing violations left at power rails
    * - Tile views: the final views without wire parasitics (``tile_views.rst``)
      - cd62c42
      - the final views read the final SPEF; the tile's registers lie 176.1 ps
