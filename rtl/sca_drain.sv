@@ -34,6 +34,10 @@ module sca_drain
   // SHADOW READY
   // After drain_last the tiles' shadow_ready may stay high for three more
   // cycles at their pins, and one more here, so a new patch waits four cycles.
+  // The tiles' reset passes two more registers than this unit's (the north or
+  // south copy and the tile's pin register), so after a reset of one or two
+  // cycles shadow_ready may still show a full shadow from before it: the
+  // internal reset loads the same wait of four cycles.
   logic       shadow_full;
   logic [2:0] holdoff;
   logic       start;
@@ -50,9 +54,7 @@ module sca_drain
 
   always_ff @(posedge clk) begin
     if (holdoff_load) begin
-      if (!rst_n)
-        holdoff <= '0;
-      else if (drain_valid && drain_last)
+      if (!rst_n || (drain_valid && drain_last))
         holdoff <= 3'd4;
       else
         holdoff <= holdoff - 3'd1;

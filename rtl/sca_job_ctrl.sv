@@ -6,6 +6,7 @@ module sca_job_ctrl
   input  logic              rst_n,
 
   // REGISTER PORT
+  input  logic              hresetn,            // the register port's reset, at the pin
   input  logic              start_request,      // hclk flop
   input  logic              reset_ack,          // hclk flop
   input  logic [4:0]        config_channels,    // held still while start_request is high
@@ -34,18 +35,23 @@ module sca_job_ctrl
   // REQUEST CROSSING
   logic request_sync;
   logic reset_ack_sync;
+  logic hresetn_sync;
 
-  sca_sync #(.WIDTH(2)) u_sync_request (
+  sca_sync #(.WIDTH(3)) u_sync_request (
     .clk      (clk),
-    .async_in ({start_request, reset_ack}),
-    .sync_out ({request_sync, reset_ack_sync})
+    .async_in ({start_request, reset_ack, hresetn}),
+    .sync_out ({request_sync, reset_ack_sync, hresetn_sync})
   );
 
   // RESET HANDSHAKE
   // engine_alive stays low after an internal reset until the register port has
-  // acknowledged reset_request, so that it sees every reset, however short. The
-  // reset leaves reset_request alone: a request cut in two would give two
-  // acknowledges, and the second one could close a later handshake early.
+  // acknowledged reset_request, so that it sees every reset, however short. A
+  // reset of this domain alone leaves reset_request alone: a request cut in two
+  // would give two acknowledges, and the second one could close a later
+  // handshake early. While both domains are in reset, as at power-up, the
+  // request is cleared, and the acknowledge, which only follows it, drains: so
+  // the loop takes a known value in a four-state simulation, where flip-flops
+  // without a reset start unknown.
   always_ff @(posedge clk) begin
     if (!rst_n)
       engine_alive <= 1'b0;
@@ -54,7 +60,7 @@ module sca_job_ctrl
   end
 
   always_ff @(posedge clk) begin
-    if (reset_ack_sync)
+    if (reset_ack_sync || (!rst_n && !hresetn_sync))
       reset_request <= 1'b0;
     else if (!engine_alive && rst_n)
       reset_request <= 1'b1;

@@ -129,6 +129,7 @@ module sca_top
   sca_job_ctrl u_job_ctrl (
     .clk                (clk),
     .rst_n              (rst_sync_n[RESET_JOB]),
+    .hresetn            (hresetn),
     .start_request      (start_request),
     .reset_ack          (reset_ack),
     .config_channels    (config_channels),

@@ -89,7 +89,10 @@ module sca_wgt_ingest
   // Without a job every beat is taken, except in the cycle that starts one.
   // The job's state is copied beside the port, a cycle late: from the job
   // registers the path to ready missed by 84 ps after placement. Ready stays
-  // low in the cycle after a start as well, while the copies are stale.
+  // low in the cycle after a start as well, while the copies are stale. The
+  // copies that hold ready low are cleared by the internal reset, whose first
+  // cycle may still show a job or its start, so that ready rises in R + 4
+  // after a reset of any length.
   logic held_beat;
   logic held_bank_free;
   logic job_active_copy;
@@ -97,9 +100,9 @@ module sca_wgt_ingest
   logic start_seen;
 
   always_ff @(posedge clk) begin
-    job_active_copy <= job_active;
+    job_active_copy <= rst_n && job_active;
     job_bank_copy <= job_weight_bank;
-    start_seen <= start_now;
+    start_seen <= rst_n && start_now;
   end
 
   assign held_beat = beat_valid && !beat_ready && !wgt_ready;

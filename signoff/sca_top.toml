@@ -110,6 +110,11 @@ from = ["engine_alive", "job_active", "reset_request"]
 reason = "the compute side's state and reset request, levels held until the register port answers"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+reason = "the register port's reset, synchronized into the compute domain, where it clears the reset request while both domains are in reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["config_channels", "config_patches", "config_relu", "config_weight_bank", "config_scale", "config_shift"]
 reason = "the configuration snapshot holds still while the start request is high, and the compute side copies it only in a cycle where the synchronized request starts a job"
