@@ -186,14 +186,23 @@ if {[info exists scan_enable]} {
 # at SS from -34.1 to -74.6 ps (push_write_row[10], four hold buffers in a
 # row, 58.6 ps of hold left at FF). The shift-mode repair above can't see
 # functional setup, since only the shift constraints are read there.
-repair_timing -hold -hold_margin [expr {$hold_margin + $func_hold_offset}]
 # Rebuffering builds each net's tree from its global route, and on the routed
 # top it stopped with RSZ-0074 on a net whose route reached one of its three
 # pins. Setup is then repaired again by sizing and Vt alone.
-if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap} message]} {
-  puts "eco: setup repair stopped ($message), repaired again by sizing alone"
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal
+proc repair_functional_setup {setup_margin} {
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_pin_swap} message]} {
+    puts "eco: setup repair stopped ($message), repaired again by sizing alone"
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal
+  }
+}
+set setup_first [expr {[info exists eco_setup_first] && $eco_setup_first}]
+if {$setup_first} {
+  repair_functional_setup $setup_margin
+}
+repair_timing -hold -hold_margin [expr {$hold_margin + $func_hold_offset}]
+if {!$setup_first} {
+  repair_functional_setup $setup_margin
 }
 
 # A cell that the repair made wider is not locked, since it may overlap its

@@ -1,8 +1,8 @@
 set level sca_top
 set threads 4
-# Detailed routing is most of the run and scales with threads; 12 leave
-# room for a sign-off check of a few threads beside it on 15 cores.
-set route_threads 12
+# Detailed routing is most of the run and scales with threads. At 12 it
+# peaked at 47.7 GB on a 47 GB machine, so 10 are used.
+set route_threads 10
 
 # FLOORPLAN
 # Utilization counts cells, taps, tiles and macros over the core on the final
@@ -99,3 +99,6 @@ set cts_cluster_diameter 40   ;# um
 # Margins in ps over the constraints' own uncertainty.
 set setup_margin 10
 set hold_margin 8
+# The ECO repairs setup ahead of functional hold: repaired the other way,
+# hold at FF fell from -8.6 to -46.6 ps as the setup repair sped paths up.
+set eco_setup_first 1
