@@ -24,7 +24,7 @@ Clocks
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - fabric, on the north edge
-     - asynchronous to ``clk``, must run while ``hresetn`` is low
+     - asynchronous to ``clk``, must run as given in Resets
 
 The 938 ps period is 0.09 ps tighter than the exact 1.066 GHz, so the constraints
 cover the real clock. The activation port sits on the pixel clock's domain in the
@@ -122,31 +122,23 @@ Resets
 ------
 
 ``rst_n`` resets the compute domain and ``hresetn`` the register port. Either may be
-applied alone, with the outcomes in the interface description (Kirkstone-SCA
-interface, Resets).
+applied alone. What each does at the ports and registers, with its delays, is given
+in the interface description (Kirkstone-SCA interface, Resets), and the minimum widths
+at power-up in its Power-up section. For the neighbours this means:
 
 * At power-up both resets must be low when the clocks start, and both clocks must run
-  while they are low. ``rst_n`` must stay low for at least six ``hclk`` periods
-  (15 ns) and ``hresetn`` for at least six rising ``hclk`` edges, so that the
-  handshake flops, which have no reset, settle.
-* ``rst_n`` passes a two-flop synchronizer and a third flop inside. The compute domain
-  enters reset on the fourth ``clk`` edge after ``rst_n`` falls and leaves it on the
-  third edge after ``rst_n`` rises. A pulse shorter than one ``clk`` period may be
-  missed by the synchronizer, and then nothing happens in either domain.
-* ``act_ready``, ``wgt_ready`` and ``res_valid`` are low from the first cycle of the
-  internal reset to its end. After it, the activation and weight ports drop beats
-  until one with ``act_first`` or ``wgt_first``, and the result port starts again at
-  a patch boundary. The ISP and the DMA must therefore send the start of a patch or of
-  a kernel group after a compute reset.
-* The register port sees every compute reset, however short, as ``ENGINE_RESET``
-  (``STATUS`` bit 5), set a few ``hclk`` cycles after the internal reset begins. A
-  running job is aborted (``BUSY`` cleared, ``ABORTED`` set), and START gets ERROR
-  until ``ENGINE_RESET`` clears, a few ``hclk`` cycles after the register port has
-  acknowledged the reset. ``hclk`` must run until then.
+  while they are low, for at least the minimum widths, so that the handshake flops,
+  which have no reset, settle.
+* After a compute reset the activation and weight ports drop beats until one with
+  ``act_first`` or ``wgt_first``, and the result port starts again at a patch
+  boundary. The ISP must therefore send the start of a patch, and the DMA must send
+  again from its first beat every kernel group that the reset cut.
+* The register port sees a compute reset as ``ENGINE_RESET`` (``STATUS`` bit 5). A
+  running job is aborted, and START gets ERROR until ``ENGINE_RESET`` clears. ``hclk``
+  must run while ``hresetn`` is low and from a compute reset until ``ENGINE_RESET``
+  clears, and may stop at any other time.
 * ``hresetn`` must be released on an ``hclk`` edge, as AMBA requires, because it is
-  used without a synchronizer and timed with the register port's budget. A job
-  accepted before it runs to completion without being reported, and START gets ERROR
-  until that job has completed.
+  used without a synchronizer and timed with the register port's budget.
 
 Test
 ----
@@ -213,7 +205,7 @@ What the neighbours hold
      - 938 ps
      - 10 ns
    * - ``hclk``
-     - 2.5 ns, running while ``hresetn`` is low and until ``ENGINE_RESET`` clears
+     - 2.5 ns, running as given in Resets
      - 10 ns
    * - other ports
      - the budgets above

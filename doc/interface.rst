@@ -196,8 +196,10 @@ A beat is transferred at a rising ``clk`` edge where its valid and ready are bot
 On the activation port ``act_phase`` must also be high, so that an activation beat is
 only taken in the compute cycle that ends on a pixel-clock edge. ``act_phase`` must be
 high in every other cycle and never in two cycles in a row, because ``act_ready`` does
-not yet count a beat taken in the cycle before. A source must hold its data and first
-flag while valid is high and the beat has not been transferred. In the same way, once
+not yet count a beat taken in the cycle before. Once a source raises valid, it keeps
+it high, with its data, first flag and ``wgt_bank`` unchanged, until the beat is
+transferred. This matters on the weight port, which raises ``wgt_ready`` for the beat
+that it saw offered a cycle earlier (see Weight stream). In the same way, once
 ``res_valid`` is high it stays high, with ``res_data`` and ``res_last`` unchanged, until
 the beat is transferred or a compute reset begins. Every top bench test checks that
 ``res_data`` and ``res_last`` hold.
@@ -249,14 +251,15 @@ until a beat with ``wgt_first`` high.
 There are two weight banks, so a kernel group can be loaded while a job runs on the
 other one (top bench ``test=restart``). The port holds a beat (``wgt_ready`` low)
 while a job runs that reads the bank the beat is written to. A job started while its
-own bank is still being loaded reads whatever the bank holds at each read, so
-software must finish the load first.
+own bank is still being loaded reads whatever the bank holds at each read, so the
+load's last beat must be transferred before the address phase of START.
 
 Out of reset and without a job, ``wgt_ready`` is high in every cycle. It is low for
-two cycles as a job starts. While a job runs, it rises only for a beat that has been
-offered for two cycles with ``wgt_ready`` low and is not for the job's bank, and it
-falls after each transfer, so the port takes at most one beat in three cycles during
-a job.
+two cycles as a job starts (see Jobs). While a job runs, ``wgt_ready`` rises in the
+cycle after a beat's second cycle of offer with ``wgt_ready`` low, if that beat is not
+written to the job's bank (a beat that the port drops is not), and in no other cycle.
+It falls after each transfer, so the port takes at most one beat in three cycles
+during a job.
 
 Result stream
 -------------
@@ -355,10 +358,10 @@ side's reset handshake has closed. Reads have no side effects. ``DONE``, ``REFUS
 or anything to a read-only bit, has no effect (top bench ``test=registers``).
 
 ``irq`` is high exactly while a sticky bit and its ``IRQ_ENABLE`` bit are both set, and
-low while ``hresetn`` is low. It comes from a flip-flop that loads the registers' next
-values, so it changes on the same ``hclk`` edge as the bits that drive it: at the end of
-a write's data phase, or at the end of the cycle of the event that sets a sticky bit
-(top bench ``test=registers``).
+low from the first ``hclk`` edge at which ``hresetn`` is low. It comes from a flip-flop
+that loads the registers' next values, so it changes on the same ``hclk`` edge as the
+bits that drive it: at the end of a write's data phase, or at the end of the cycle of
+the event that sets a sticky bit (top bench ``test=registers``).
 
 Transfers
 ~~~~~~~~~
@@ -376,10 +379,10 @@ then both high) and has no effect when:
 * its address is not in the map above;
 * it writes ``INFO``;
 * it writes ``CONTROL``, ``CHANNELS``, ``PATCHES``, ``OPTIONS`` or a ``QUANT`` register while ``BUSY`` is set;
-* it writes ``CONTROL`` while ``ENGINE_ACTIVE`` or ``ENGINE_RESET`` is set, or while an
-  accepted START has not yet been taken by the compute side, whatever the data. Without
-  ``hresetn`` this last case lies within ``BUSY``. After ``hresetn`` it can last a few
-  ``hclk`` cycles with ``BUSY`` clear.
+* it writes ``CONTROL`` while ``ENGINE_ACTIVE`` or ``ENGINE_RESET`` is set, or while the
+  start request of an accepted START is still raised (see Jobs), whatever the data.
+  Without ``hresetn`` this last case lies within ``BUSY``. After ``hresetn`` it can last
+  with ``BUSY`` clear until the register port has dropped the request.
 
 The response is decided in the address phase from the register state, so that
 ``ahb_readyout`` and ``ahb_resp`` come from flip-flops and do not wait for
@@ -394,14 +397,14 @@ Writes to ``STATUS`` and ``IRQ_ENABLE`` are always taken.
 
 ``ahb_rdata`` is loaded at the end of the address phase of a read that gets OKAY, and
 holds that value until the next such read. Idle cycles, write data phases and both
-cycles of an ERROR response show the data of the last good read. From the first
-``hclk`` edge with ``hresetn`` low it reads 0, until the first read after the reset.
-Every top bench test checks ``ahb_rdata`` in every ``hclk`` cycle outside read data
-phases.
+cycles of an ERROR response show the data of the last good read, and after
+``hresetn`` it reads 0 until the first read. Every top bench test checks ``ahb_rdata``
+in every ``hclk`` cycle outside read data phases.
 
-An address phase in a cycle with ``hresetn`` low is not taken. Its data phase, like
-every cycle while ``hresetn`` is low, shows ``ahb_readyout`` high, OKAY and
-``ahb_rdata`` 0.
+``hresetn`` acts at the first ``hclk`` edge at which it is low, and the bus outputs
+change only at ``hclk`` edges. From that edge to the first edge after release every
+cycle shows ``ahb_readyout`` high, OKAY and ``ahb_rdata`` 0, and an address phase that
+ends at an edge with ``hresetn`` low is not taken.
 
 Jobs
 ~~~~
@@ -424,10 +427,22 @@ its data phase:
 A status read in the data phase right after a START that starts a job reads
 ``BUSY`` = 1 (every top bench test that starts a job). The job takes in
 ``PATCHES`` patches on the activation port and gives ``PATCHES * 32`` beats on the result
-port. When its last result beat has been transferred, the compute side reports
-completion, and ``BUSY`` is cleared and ``DONE`` set in the same ``hclk`` cycle, a few
-``hclk`` cycles later. ``ENGINE_ACTIVE`` is the compute side's job-active state, through
-a synchronizer; it rises after START and falls after completion.
+port. ``ENGINE_ACTIVE`` shows the compute side's job-active state through a
+synchronizer.
+
+The compute side, idle and out of reset, takes START in the cycle that begins at the
+second or third ``clk`` edge after the ``hclk`` edge that ends START's data phase. The
+job starts at the end of that cycle, where ``wgt_ready`` falls for its two low cycles,
+and ``act_ready`` rises in the second of them. ``ENGINE_ACTIVE`` rises at the second or
+third ``hclk`` edge after the job starts, and the register port drops the start request
+at the next ``hclk`` edge.
+
+The job ends at the second ``clk`` edge after its last result beat is transferred, or,
+if that is later, at the third or fourth ``clk`` edge after the register port drops the
+start request. ``wgt_ready`` is high again from the second ``clk`` edge after the job
+ends. ``ENGINE_ACTIVE`` falls at the second or third ``hclk`` edge after the job ends,
+and ``BUSY`` is cleared and ``DONE`` set in the ``hclk`` cycle after the first one in
+which ``ENGINE_ACTIVE`` reads 0.
 
 Resets
 ------
@@ -439,19 +454,25 @@ Resets
      - compute domain (``clk``)
      - register domain (``hclk``)
    * - ``rst_n`` low
-     - From the fourth ``clk`` edge after ``rst_n`` falls the compute domain is in reset. A
+     - From the fourth ``clk`` edge after ``rst_n`` falls the compute domain is in reset.
+       Counting cycles by the ``clk`` edge that starts them, with ``rst_n`` falling in
+       cycle C and rising in cycle R, the internal reset covers cycles C + 3 to R + 2,
+       and R + 3 is the first cycle out of reset (top bench ``test=compute_reset``). A
        running job is lost with its activation beats and any results not yet
        transferred. The tiles' queues and accumulators, both activation buffer halves
-       and the result ring are emptied. The weight banks keep what they hold, but the
-       rest of a kernel group cut by the reset is dropped, so that group must be sent
-       again from its first beat. ``act_ready``, ``wgt_ready`` and ``res_valid`` are low
-       from the first cycle of the internal reset to its end. Counting cycles by the
-       ``clk`` edge that starts them, with ``rst_n`` falling in cycle C and rising in
-       cycle R, the internal reset covers cycles C + 3 to R + 2, and R + 3 is the first
-       cycle out of reset (top bench ``test=compute_reset``).
-     - ``ENGINE_RESET`` is set a few ``hclk`` cycles later. If ``BUSY`` was set it is
-       cleared, and ``ABORTED`` is set. A START that the compute side has not yet taken
-       is withdrawn, and its job never runs. START gets ERROR while ``ENGINE_RESET`` is
+       and the result ring are emptied. ``act_ready``, ``wgt_ready`` and ``res_valid``
+       are low from the first cycle of the internal reset to its end. The weight banks
+       keep what they hold. A weight beat transferred in cycle C + 2 is dropped and
+       every earlier one is written, so a kernel group with a beat transferred after
+       ``rst_n`` falls counts as cut and must be sent again from its first beat.
+     - ``ENGINE_RESET``, unless it is set already, is set at the second or third
+       ``hclk`` edge after the end of the internal reset's first cycle. If ``BUSY`` was
+       set, it is cleared and ``ABORTED`` set in the first ``hclk`` cycle in which
+       ``ENGINE_RESET`` reads 1, so the first status read that shows ``ENGINE_RESET``
+       shows them as well. A reset between a job's last result beat and ``DONE`` gives
+       either ``DONE`` or ``ABORTED``, never both, so an aborted job may already have
+       delivered every result. A START that the compute side has not yet taken is
+       withdrawn, and its job never runs. START gets ERROR while ``ENGINE_RESET`` is
        set.
    * - ``rst_n`` high
      - The internal reset ends on the third ``clk`` edge after ``rst_n`` rises. The
@@ -460,17 +481,24 @@ Resets
        every ready and valid output is still low. ``wgt_ready`` is high from R + 4,
        and ``act_ready`` stays low until a job runs. No job is taken
        until the register domain has acknowledged the reset.
-     - ``ENGINE_RESET`` clears a few ``hclk`` cycles after the acknowledgement, and
-       START is taken again from that cycle on.
+     - The compute side raises its reset request at the end of cycle R + 3. The
+       register port acknowledges it at the third or fourth ``hclk`` edge after that,
+       the compute side takes the acknowledgement at the third or fourth ``clk`` edge
+       after that, and ``ENGINE_RESET`` clears at the second or third ``hclk`` edge after
+       that, at most seven ``hclk`` and five ``clk`` periods after the internal reset
+       ends. A reset that ends while the acknowledgement of an earlier one is still
+       high waits for it to fall first, which adds at most four ``hclk`` and four
+       ``clk`` periods. START is taken again from the cycle in which ``ENGINE_RESET``
+       clears.
    * - ``hresetn`` low
      - A job whose START was accepted before ``hresetn`` runs to completion with the
        configuration captured at START, whether or not the compute side had taken it
        when ``hresetn`` fell. Its completion is not reported.
      - Every register resets: ``BUSY`` and the sticky bits are cleared, and
        ``IRQ_ENABLE`` and the configuration registers read 0. ``irq`` is low. The bus
-       sees ``ahb_readyout`` high, OKAY and ``ahb_rdata`` 0, and a transfer whose data
-       phase meets ``hresetn`` is abandoned. An accepted START and its captured
-       configuration are kept (top bench ``test=fabric_reset``).
+       outputs are as given in Transfers, and a transfer whose data phase meets
+       ``hresetn`` is abandoned. An accepted START and its captured configuration are
+       kept (top bench ``test=fabric_reset``).
    * - ``hresetn`` high
      - no effect
      - Transfers are taken from the first ``hclk`` edge after release, and a read in
@@ -487,8 +515,11 @@ arrives before the first has cleared ``ENGINE_RESET``, and for a reset that meet
 START on its way to the compute side (see the cases below). A pulse shorter than one
 ``clk`` period may be missed by the synchronizer, and then nothing happens in either
 domain. ``hresetn`` must be low at one rising ``hclk`` edge at least. ``hclk`` must run
-while ``hresetn`` is low, and while the compute side waits for the acknowledgement of
-a reset.
+while ``hresetn`` is low, and from a compute reset until ``ENGINE_RESET`` has cleared,
+because the compute side waits for the register port's acknowledgement. It may stop
+at any other time. The register port then reports what happened when ``hclk`` runs
+again, and a job whose START it has not yet seen taken stays active on the compute
+side, holding its weight bank, until then.
 
 Power-up
 ~~~~~~~~
@@ -591,8 +622,9 @@ the column is empty no bench test sets up the case.
        write in that cycle acts on ``irq`` together with the event.
      -
    * - ``rst_n`` during a beat transfer
-     - A beat taken before the internal reset is lost with the job. From the first
-       cycle of the internal reset no beat is taken or offered.
+     - An activation beat taken before the internal reset is lost with the job. Weight
+       beats are written or dropped as the ``rst_n`` low row of the reset table gives.
+       From the first cycle of the internal reset no beat is taken or offered.
      - ``test=compute_reset``
    * - ``hresetn`` during a bus transfer
      - The transfer is abandoned, and the register write or START does not happen.
