@@ -267,8 +267,8 @@ Result stream
 Each patch gives 32 beats, in job order. Beat ``k`` holds output pixels ``2 * k`` and
 ``2 * k + 1``, pixel ``p`` being ``8 * y + x``. Byte ``o`` is output channel ``o`` of pixel
 ``2 * k``, and byte ``8 + o`` is output channel ``o`` of pixel ``2 * k + 1``. ``res_last``
-is high on beat 31 of every patch. After ``rst_n`` the port offers nothing until a new
-job has results, so the next beat offered is the first of a patch.
+is high on beat 31 of every patch. After a compute reset of any length the port offers
+nothing until a new job has results, so the next beat offered is the first of a patch.
 
 Results
 -------
@@ -512,12 +512,14 @@ catches at a ``clk`` edge gives an internal reset of at least one ``clk`` cycle,
 every effect in the table, and ``ENGINE_RESET`` is then set for at least one ``hclk``
 cycle, at any ratio of the two clocks. This holds as well for a second reset that
 arrives before the first has cleared ``ENGINE_RESET``, and for a reset that meets a
-START on its way to the compute side (see the cases below). A pulse shorter than one
-``clk`` period may be missed by the synchronizer, and then nothing happens in either
-domain. ``hresetn`` must be low at one rising ``hclk`` edge at least. ``hclk`` must run
-while ``hresetn`` is low, and from a compute reset until ``ENGINE_RESET`` has cleared,
-because the compute side waits for the register port's acknowledgement. It may stop
-at any other time. The register port then reports what happened when ``hclk`` runs
+START on its way to the compute side (see the cases below). The one exception needs
+three compute resets in quick succession with ``hresetn`` low during the second, and is
+given as a known limitation in the specification (Resets and crossings, Compute reset
+handshake). A pulse shorter than one ``clk`` period may be missed by the synchronizer,
+and then nothing happens in either domain. ``hresetn`` must be low at one rising
+``hclk`` edge at least. ``hclk`` must run while ``hresetn`` is low, and from a compute
+reset until ``ENGINE_RESET`` has cleared, because the compute side waits for the
+register port's acknowledgement. It may stop at any other time. The register port then reports what happened when ``hclk`` runs
 again, and a job whose START it has not yet seen taken stays active on the compute
 side, holding its weight bank, until then.
 
@@ -527,7 +529,9 @@ Power-up
 Both resets must be low when the clocks start, and both clocks must run while they
 are low. The flip-flops of the start and reset handshakes and the synchronizers between
 the domains have no reset. They power up at any value, so a start request may be high,
-and they settle during the power-up reset. That sets the minimum widths below.
+and they settle during the power-up reset. While both resets are low the compute side
+clears its reset request, and the acknowledge follows it. That sets the minimum widths
+below.
 
 .. list-table::
    :header-rows: 1
@@ -543,8 +547,10 @@ and they settle during the power-up reset. That sets the minimum widths below.
        ``clk`` edge, four ``hclk`` edges (the synchronizer with one extra edge for a
        metastable capture, and the request register) and three ``clk`` edges. The
        compute side can take a job from the fourth ``clk`` edge after ``rst_n`` rises,
-       so ``rst_n`` must be low for four ``hclk`` and four ``clk`` periods, 13.75 ns. An
-       acknowledge left over from the power-up values has drained by then as well.
+       so ``rst_n`` must be low for four ``hclk`` and four ``clk`` periods, 13.75 ns. The
+       reset request is cleared at the same fourth ``clk`` edge, because ``hresetn`` is
+       low too, and its acknowledge takes the same edges to follow, so it has drained
+       by then as well.
    * - ``hresetn``
      - six rising ``hclk`` edges
      - The synchronized ``ENGINE_RESET`` and ``ENGINE_ACTIVE`` must have settled by the
@@ -563,8 +569,8 @@ Every top bench test begins this way, with both resets at their minimum widths, 
 status read, a START and a write in the first ``hclk`` cycles after ``hresetn``, and an
 activation and a weight beat offered in the first cycle out of the internal reset.
 The project's four-state reset check (``own-reset-xcheck``, on the RTL and the final
-netlists) holds both resets low for six ``hclk`` cycles and checks that no ready,
-valid, last, bus response or ``irq`` output is unknown after that.
+netlists) runs this sequence from unknown state, then one job, and checks that no
+ready, valid, last, bus response or ``irq`` output is unknown in any cycle after reset.
 
 Where requests meet
 -------------------

@@ -260,9 +260,22 @@ the gate: the RTL writes the group's enable as (enable or reset).
   register in the first cycle of the internal reset, with no gate after the
   register. (A gate after the register, between the synchronizer and three edges
   of the die, missed the output budget by 255 ps after placement.)
-* ``hresetn`` is released on an ``hclk`` edge, as AMBA requires, so it is used without
-  a synchronizer and timed as a synchronous input. A synchronizer there would drop
-  the first transfer after reset while ``ahb_readyout`` reports it as done.
+* The tiles' reset passes two more registers than the drain's (the north or south copy
+  and the tile's pin register), so after an internal reset of one or two cycles the
+  tiles' ``shadow_ready`` can still show a shadow filled before the reset. The drain
+  therefore loads the four-cycle wait that follows every ``drain_last`` in every cycle
+  of its internal reset as well, and after a compute reset of any length no result
+  is offered until a new job has results. The feed's credit counters, the only other
+  reader of a tile output (``pop``), are cleared at every job start, which the reset
+  handshake keeps far behind the tiles' reset.
+* The weight port decides ``wgt_ready`` from copies of ``job_active`` and ``start_now``
+  registered beside it. The first cycle of an internal reset can still show a job or
+  its start, so the internal reset clears both copies, and ``wgt_ready`` is high from
+  the second cycle out of reset after a reset of any length.
+* ``hresetn`` is released on an ``hclk`` edge, as AMBA requires, so the register port
+  uses it without a synchronizer and it is timed as a synchronous input. A
+  synchronizer there would drop the first transfer after reset while
+  ``ahb_readyout`` reports it as done.
 * START and completion use a four-phase handshake. An accepted START raises
   ``start_request``, and at that edge a snapshot of the configuration registers stops
   following them. The compute side, when it sees the synchronized request while it is
@@ -295,7 +308,9 @@ therefore holds its reset state until the register port has acknowledged it:
   ``reset_request`` meets the synchronized ``reset_ack``. The compute side takes no job
   while ``engine_alive`` is low.
 * ``reset_request`` rises while ``engine_alive`` is low and the internal reset has
-  ended, and falls on the synchronized ``reset_ack``.
+  ended, and falls on the synchronized ``reset_ack``. It is also cleared while the
+  internal reset is active and ``hresetn``, through a synchronizer of the compute
+  side's own, is low, that is while both domains are in reset.
 * The register port loads ``reset_ack`` from its synchronized ``reset_request``, and
   takes the compute side as in reset (``ENGINE_RESET``) while its synchronized
   ``engine_alive`` is low.
@@ -304,7 +319,9 @@ therefore holds its reset state until the register port has acknowledged it:
 stays low until the acknowledge has come back, so the ``hclk`` edge that samples the
 request also samples ``engine_alive`` low, and ``ENGINE_RESET`` is set for at least one
 ``hclk`` cycle. A second reset during the handshake finds ``engine_alive`` already low
-and keeps it low until the acknowledge, so ``ENGINE_RESET`` covers it as well.
+and keeps it low until the acknowledge, so ``ENGINE_RESET`` covers it as well. Both
+hold, and so do the three details below, except in the case given under Known
+limitation.
 
 Three details keep a withdrawn START from running and the handshake from closing
 early:
@@ -315,15 +332,62 @@ early:
 * A START whose data phase meets ``ENGINE_RESET`` sets ``ABORTED`` and raises no
   request. Such a request could otherwise reach the compute side after the
   acknowledge.
-* The internal reset does not clear ``reset_request``. A request cut short by a second
-  reset could reach the register port as two pulses, and the second acknowledge would
-  then close a later handshake that the register port never saw. A new request rises
-  only after the reset has ended, so the handshake drains to idle during a long reset.
+* A reset of the compute domain alone does not clear ``reset_request``. A request cut
+  short by a second reset could reach the register port as two pulses, and the second
+  acknowledge could then close a later handshake early. A new request rises only after
+  the reset has ended, so the handshake drains to idle during a long reset.
 
 The handshake flip-flops and the synchronizers have no reset. They settle during the
 power-up reset, whose length is given in the interface description (Kirkstone-SCA
-interface, Resets). In a four-state simulation ``reset_request`` stays unknown until
-the internal reset ends, and the handshake is known a few cycles later.
+interface, Power-up). Because ``hresetn`` is low as well, ``reset_request`` is cleared
+at the end of the internal reset's first cycle, and the acknowledge, which only
+follows the request, drains within four ``hclk`` and three ``clk`` edges after that. In
+a four-state simulation the whole loop is therefore known before the internal reset
+ends.
+
+Known limitation
+^^^^^^^^^^^^^^^^
+
+Clearing the request while both domains are in reset can cut a handshake that is
+running, which a reset of one domain alone never does. The cut request then reaches
+the register port as two pulses when all of the following hold:
+
+* A compute reset's handshake is running: ``reset_request`` is high, the register port
+  has sampled it, and its acknowledge has not yet reached the compute side.
+* A second compute reset begins in that time, with the synchronized ``hresetn`` low in
+  a cycle of its internal reset, so the request is cleared.
+* The second internal reset ends, and the request rises again, before the first
+  acknowledge reaches the compute side, and more than one ``hclk`` period after the
+  request first rose, so that the register port can sample it low in between.
+
+The register port then returns two acknowledges. The first closes the second reset's
+handshake. That alone does no harm, because ``engine_alive`` has stayed low throughout
+and ``ENGINE_RESET`` covers both resets. The second acknowledge reaches the compute
+side at most two ``hclk`` and three ``clk`` periods (7.8 ns) after that handshake
+closed. A third compute reset whose internal reset begins after the close and whose
+request rises before that acknowledge arrives (so its internal reset ends within two
+``hclk`` and two ``clk`` periods, 6.9 ns, of the close) has its handshake closed by the
+stale acknowledge before the register port has answered it. If the register port has
+seen ``engine_alive`` high after the second close (``ENGINE_RESET`` cleared), one of two
+faults follows:
+
+* With a third internal reset of one cycle and the acknowledge arriving in the first
+  cycle of its request, ``engine_alive`` is low for only two ``clk`` cycles (1.9 ns),
+  less than an ``hclk`` period, and the register port can miss it. ``ENGINE_RESET`` is
+  then never set for the third reset, and a START whose data phase ends before the
+  third handshake closes is taken after the reset instead of being withdrawn. Its job
+  runs and ends with ``DONE``.
+* Otherwise the register port sees the third reset, and withdraws a START accepted just
+  before ``ENGINE_RESET`` rises, with ``ABORTED``. The compute side, whose handshake
+  has already closed, can take that START before the dropped request reaches it. The
+  job then runs with ``BUSY`` clear, and its results are offered without a completion.
+
+A job that the compute side took before the third reset cannot be lost unreported,
+because it can be taken no earlier than three ``hclk`` and one ``clk`` periods after
+the second close, too late for the stale acknowledge. The case needs three compute
+resets in quick succession with ``hresetn`` low during the second. It cannot arise at
+power-up with the minimum widths, where the request is cleared and the acknowledge has
+drained before the first request rises, nor while ``hresetn`` stays high.
 
 The throughput window
 ---------------------
