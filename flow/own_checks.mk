@@ -89,10 +89,13 @@ own-views-%:
 
 # BAD INPUTS
 # Each check on an input that it must refuse, on the tile at the slow corner.
-.PHONY: own-bad-flat-timing own-bad-clock-tree own-bad-utilization own-bad-scan-shift own-bad-reset-xcheck
+# The reset x check refuses one on the top as well, whose reset handshake only
+# its bench exercises.
+.PHONY: own-bad-flat-timing own-bad-clock-tree own-bad-utilization own-bad-scan-shift own-bad-reset-xcheck \
+  own-bad-reset-xcheck-top
 own-bad-inputs:
 	@$(MAKE) --no-print-directory -k own-bad-flat-timing own-bad-clock-tree own-bad-utilization own-bad-scan-shift \
-	  own-bad-reset-xcheck own-bad-views
+	  own-bad-reset-xcheck own-bad-reset-xcheck-top own-bad-views
 
 # The tile's slow Liberty view cut off halfway
 own-bad-views:
@@ -130,3 +133,8 @@ own-bad-scan-shift: own-scan-shift-sca_tile
 own-bad-reset-xcheck:
 	@EXPECT="shadow_ready: unknown" $(OWN_RUN) "bad input of reset xcheck" $(OWN)/bad/reset_xcheck.log iverilog \
 	  scripts/own/reset_xcheck.sh sca_tile $(OWN)/bad/reset_xcheck tests/cases/own_shadow_full_without_reset.patch
+
+# The top's reset request without its power-up clear
+own-bad-reset-xcheck-top:
+	@EXPECT="ahb_resp: unknown" $(OWN_RUN) "bad input of reset xcheck sca_top" $(OWN)/bad/reset_xcheck_top.log iverilog \
+	  scripts/own/reset_xcheck.sh sca_top $(OWN)/bad/reset_xcheck_top tests/cases/own_reset_request_without_clear.patch

@@ -41,7 +41,16 @@ if [ "$level" = sca_top ]; then
   sources+=(tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v)
 fi
 
+# SIMULATION
+# The bench stops itself after a bounded number of cycles, so a run that goes
+# on past the limit is stuck in the simulator.
 iverilog -g2012 -s reset_xcheck_${level#sca_}_tb -o "$out/sim" tb/own/reset_xcheck_${level#sca_}_tb.sv "${sources[@]}" \
   2>"$out/iverilog.log" || fail "iverilog stopped, see $out/iverilog.log"
-vvp -n "$out/sim" | tee "$out/sim.log"
+
+limit=1800
+status=0
+timeout $limit vvp -n "$out/sim" >"$out/sim.log" 2>&1 || status=$?
+cat "$out/sim.log"
+[ $status -ne 124 ] || fail "vvp ran for more than $limit s, see $out/sim.log"
+[ $status -eq 0 ] || fail "vvp stopped with status $status, see $out/sim.log"
 grep -q '^PASS reset xcheck' "$out/sim.log" || fail "see $out/sim.log"
