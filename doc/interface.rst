@@ -569,8 +569,14 @@ Every top bench test begins this way, with both resets at their minimum widths, 
 status read, a START and a write in the first ``hclk`` cycles after ``hresetn``, and an
 activation and a weight beat offered in the first cycle out of the internal reset.
 The project's four-state reset check (``own-reset-xcheck``, on the RTL and the final
-netlists) runs this sequence from unknown state, then one job, and checks that no
-ready, valid, last, bus response or ``irq`` output is unknown in any cycle after reset.
+netlists) runs this sequence from unknown state with both resets at their minimum
+widths, polls ``STATUS`` until ``ENGINE_RESET`` clears, and then runs one job of one
+channel and one patch to ``DONE``. It checks that no ready, valid, last, bus response
+or ``irq`` output is unknown in any cycle from the point given above, and fails if the
+job does not complete. Note that Icarus takes an unknown condition of an ``if`` as
+false, so the RTL can settle where a netlist stays unknown; the check's bad input is
+therefore the reset request without its clear, written as the netlist's next-state
+equations (``make own-bad-reset-xcheck-top``).
 
 Where requests meet
 -------------------
