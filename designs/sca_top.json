@@ -71,7 +71,9 @@
       "+test=fabric_reset",
       "+test=fabric_reset +seed=2",
       "+test=registers",
-      "+test=restart"
+      "+test=restart",
+      "+test=pulse_results",
+      "+test=pulse_start"
     ]
   },
   "spec": "doc/specification.rst",

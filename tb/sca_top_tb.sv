@@ -413,6 +413,7 @@ module sca_top_tb;
   int hcycle = 0;
   logic [31:0] rdata_held = '0;
   bit ahb_done [int];
+  int ahb_answers = 0;
   bit ahb_error [int];
   bit ahb_abandoned [int];
   logic [31:0] ahb_result [int];
@@ -474,6 +475,7 @@ module sca_top_tb;
       ahb_error[int'(data_request.ticket)] = 1'b0;
       ahb_result[int'(data_request.ticket)] = '0;
       ahb_done[int'(data_request.ticket)] = 1'b1;
+      ahb_answers++;
       data_present = 1'b0;
     end else if (data_present) begin
       real_transfer = data_request.sel && data_request.trans[1];
@@ -492,6 +494,7 @@ module sca_top_tb;
         ahb_result[int'(data_request.ticket)] = read_data;
         ahb_abandoned[int'(data_request.ticket)] = 1'b0;
         ahb_done[int'(data_request.ticket)] = 1'b1;
+        ahb_answers++;
         if (data_request.start_job != 0 && !response)
           act_job_open = int'(data_request.start_job);
         data_present = 1'b0;
@@ -553,8 +556,11 @@ module sca_top_tb;
     return ahb_tickets - 1;
   endfunction
 
+  // The simulator evaluates a wait condition for every call site in each scheduler pass, so
+  // the task waits on the count of answers rather than on the lookup
   task automatic ahb_wait(int ticket);
-    wait (ahb_done.exists(ticket));
+    while (!ahb_done.exists(ticket))
+      @(ahb_answers);
   endtask
 
   task automatic ahb_check(int ticket, bit expect_error, string what);
@@ -1844,6 +1850,284 @@ module sca_top_tb;
     run_job(3, 16, 2, 1'b0, 0, 1);
   endtask
 
+  // SHORT RESET PULSES
+  int pulse_reads[$];
+  int job_first_beat = 0;
+  real start_answer_ns = 0.0;
+
+  // rst_n falls 200 ps before the given clk edge and rises 200 ps after the last edge of the
+  // pulse, so it is low across exactly the given number of edges
+  task automatic pulse_rst_n_at(real edge_ns, int edges, int next_job);
+    #(edge_ns - 0.2 - $realtime);
+    rst_n = 1'b0;
+    reset_fall_cycle = cycle;
+    reset_next_job = next_job;
+    repeat (edges)
+      @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    reset_rise_cycle = cycle;
+  endtask
+
+  // The pulse starts at the next clk edge, or at the one after, so that R + 3 is an
+  // activation-phase cycle
+  task automatic pulse_rst_n(int edges, int next_job);
+    real edge_ns;
+    @(negedge clk);
+    #(period_ns * 0.1);
+    edge_ns = clk_rise_ns + period_ns;
+    if (act_phase != (edges % 2 == 1))
+      edge_ns += period_ns;
+    pulse_rst_n_at(edge_ns, edges, next_job);
+  endtask
+
+  // Back-to-back status reads, one an hclk cycle, over the pulse and its handshake
+  task automatic queue_pulse_reads(int count);
+    pulse_reads.delete();
+    for (int i = 0; i < count; i++)
+      pulse_reads.push_back(ahb_submit(1'b0, REG_STATUS, '0));
+  endtask
+
+  // Every ready and valid output is still low in R + 3. From R + 4, with no job, wgt_ready
+  // is high in every cycle and act_ready and res_valid stay low. With offered set, both
+  // sources must have a beat waiting in R + 3.
+  task automatic check_ports_after_pulse(int idle_cycles, bit offered = 1'b1);
+    int taken_before;
+    int weight_low;
+    int first_weight_low;
+    int results;
+    int first_result;
+    int activations;
+    step = "ports after the rst_n pulse";
+    wait (cycle >= reset_rise_cycle + 3);
+    if (cycle != reset_rise_cycle + 3)
+      fail("bench: the port checks began after R + 3");
+    @(negedge clk);
+    #(period_ns * 0.1);
+    if (offered && (!act_valid || !act_phase || !wgt_valid || wgt_first))
+      fail("bench: no transfer attempted in the first cycle after the reset");
+    if (act_ready !== 1'b0 || wgt_ready !== 1'b0 || res_valid !== 1'b0)
+      fail($sformatf("R + 3 (clk cycle %0d): act_ready %b, wgt_ready %b, res_valid %b, expected all low",
+                     cycle, act_ready, wgt_ready, res_valid));
+
+    taken_before = act_beats_taken;
+    weight_low = 0;
+    first_weight_low = 0;
+    results = 0;
+    first_result = 0;
+    activations = 0;
+    for (int r = 4; r < idle_cycles + 4; r++) begin
+      @(negedge clk);
+      #(period_ns * 0.1);
+      if (wgt_ready !== 1'b1) begin
+        if (weight_low == 0)
+          first_weight_low = r;
+        weight_low++;
+      end
+      if (res_valid !== 1'b0) begin
+        if (results == 0)
+          first_result = r;
+        results++;
+      end
+      if (act_ready !== 1'b0)
+        activations++;
+    end
+    if (weight_low > 0)
+      fail($sformatf("wgt_ready low without a job in %0d of the %0d cycles from R + 4, first in R + %0d",
+                     weight_low, idle_cycles, first_weight_low));
+    if (results > 0)
+      fail($sformatf("res_valid high without a job in %0d of the %0d cycles from R + 4, first in R + %0d",
+                     results, idle_cycles, first_result));
+    if (activations > 0 || act_beats_taken != taken_before)
+      fail($sformatf("act_ready high without a job in %0d of the %0d cycles from R + 4", activations, idle_cycles));
+  endtask
+
+  // The lost job ends with ABORTED and without BUSY. A job whose last result beat went out
+  // before the internal reset may have reported DONE instead.
+  task automatic check_status_after_pulse(int job);
+    logic [31:0] status;
+    int seen;
+    step = "register port after the rst_n pulse";
+    seen = 0;
+    foreach (pulse_reads[i]) begin
+      ahb_check(pulse_reads[i], 1'b0, "status read around the rst_n pulse");
+      if (ahb_result[pulse_reads[i]][ENGINE_RESET])
+        seen++;
+    end
+    if (seen == 0)
+      fail($sformatf("ENGINE_RESET never read as set in %0d status reads from the rst_n pulse", pulse_reads.size()));
+    pulse_reads.delete();
+
+    status_poll(ENGINE_RESET, 1'b0, 60, status);
+    if (status[BUSY] || status[ENGINE_ACTIVE])
+      fail($sformatf("STATUS 0x%02h after the rst_n pulse: BUSY or ENGINE_ACTIVE still set", status));
+    else if (res_job_done >= job && !status[DONE] && !status[ABORTED])
+      fail($sformatf("STATUS 0x%02h after the rst_n pulse: job %0d gave its last result but reports neither DONE nor ABORTED",
+                     status, job));
+    else if (res_job_done < job && (!status[ABORTED] || status[DONE]))
+      fail($sformatf("STATUS 0x%02h after the rst_n pulse: expected ABORTED without DONE for lost job %0d", status, job));
+    reg_write(REG_STATUS, 32'h0000_000E);
+  endtask
+
+  // Pulse, then no result offered before a new job, then a fully checked job
+  task automatic pulse_in_results(int job, int edges, string phase);
+    int beats;
+    beats = res_beats_taken;
+    queue_pulse_reads(24);
+    pulse_rst_n(edges, job + 1);
+    $display("job %0d: rst_n low across %0d clk edges in clk cycles %0d to %0d, %s, %0d result beats out",
+             job, edges, reset_fall_cycle, reset_rise_cycle, phase, beats - job_first_beat);
+    check_ports_after_pulse(100);
+    res_stall_until = 0;
+    res_ready_percent = 100;
+    check_status_after_pulse(job);
+    run_job(job + 1, 4, 2, 1'(job % 4 == 1), 0, 0);
+  endtask
+
+  task automatic start_pulse_job(int job, int patches);
+    prepare_job(job, 4, patches, 1'b0, 0, 0);
+    program_job(4, patches, 1'b0, 0);
+    job_first_beat = res_beats_taken;
+    start_job(job);
+  endtask
+
+  // Results of a three-patch job taken as offered, with the pulse stepped over its 96 beats,
+  // across one and two edges by turns. Then thirteen-patch jobs with res_ready low until the
+  // activation port stops. The ring holds eight patches, so the shadows, the accumulators and
+  // both activation buffer halves are full by then. The pulse falls in that stall, or after it
+  // while results leave at half rate and the drain waits for room in the ring.
+  task automatic test_pulse_results();
+    int lanes;
+    int job;
+    int taken;
+    int ring_edges[6] = '{1, 2, 1, 2, 1, 2};
+    int ring_beats[6] = '{0, 0, 4, 19, 37, 66};
+    bit stalled;
+    check_info(lanes);
+    queue_weights(0, 4, 32'h0000_0000);
+    wait_weights_taken();
+    job = 1;
+
+    for (int i = 0; i < 24; i++) begin
+      start_pulse_job(job, 3);
+      step = $sformatf("results of job %0d before rst_n", job);
+      wait (res_valid === 1'b1 && res_beats_taken >= job_first_beat + 4 * i);
+      pulse_in_results(job, 1 + i % 2, "results taken as offered");
+      job += 2;
+    end
+
+    foreach (ring_beats[i]) begin
+      res_stall_until = cycle + 1000000;
+      start_pulse_job(job, 13);
+      step = $sformatf("job %0d stalled on the result port", job);
+      stalled = 1'b0;
+      for (int w = 0; w < 40 && !stalled; w++) begin
+        taken = act_beats_taken;
+        clk_wait(100);
+        stalled = act_beats_taken == taken && act_queue.size() > 0;
+      end
+      if (!stalled)
+        fail("bench: the activation port kept taking beats with res_ready low");
+      if (ring_beats[i] > 0) begin
+        res_stall_until = 0;
+        res_ready_percent = 50;
+        wait (res_beats_taken >= job_first_beat + ring_beats[i]);
+        pulse_in_results(job, ring_edges[i], "results taken at half rate after the ring filled");
+      end else begin
+        pulse_in_results(job, ring_edges[i], "result ring and shadows full");
+      end
+      job += 2;
+    end
+  endtask
+
+  // One-edge pulses while a job takes activation beats. Then, with no job, a START whose
+  // pulse steps from the seventh clk edge before the end of its data phase to the eighth after
+  // it. The compute side takes the START on the second or third edge after, so the internal
+  // reset falls before, in and after the cycle of the take.
+  task automatic test_pulse_start();
+    logic [31:0] status;
+    int lanes;
+    int job;
+    int base;
+    int start;
+    int read;
+    int offset;
+    int activation_beats[4] = '{1, 9, 30, 75};
+    real data_end_ns;
+    real edge_ns;
+    check_info(lanes);
+    queue_weights(0, 4, 32'h0000_0000);
+    wait_weights_taken();
+    job = 1;
+
+    foreach (activation_beats[i]) begin
+      prepare_job(job, 4, 6, 1'b0, 0, 0);
+      program_job(4, 6, 1'b0, 0);
+      base = act_beats_taken;
+      start_job(job);
+      step = $sformatf("activations of job %0d before rst_n", job);
+      wait (act_beats_taken >= base + activation_beats[i]);
+      queue_pulse_reads(24);
+      pulse_rst_n(1, job + 1);
+      $display("job %0d: rst_n low across one clk edge in clk cycles %0d to %0d, %0d activation beats taken",
+               job, reset_fall_cycle, reset_rise_cycle, act_beats_taken - base);
+      check_ports_after_pulse(100);
+      check_status_after_pulse(job);
+      job++;
+    end
+
+    program_job(4, 1, 1'b0, 0);
+    for (int i = 0; i < 30; i++) begin
+      offset = i % 15 - 6;
+      prepare_job(job, 4, 1, 1'b0, 0, 0, 1'b1);
+      step = $sformatf("START of job %0d with rst_n at edge %0d from its data phase", job, offset);
+
+      // An idle cycle ahead of START leaves room for the earliest pulse
+      @(negedge hclk);
+      #0.2;
+      data_end_ns = hclk_rise_ns + 4.0 * hclk_period_ns;
+      void'(ahb_submit(1'b0, REG_STATUS, '0, 3'd2, 2'b00));
+      start = ahb_submit(1'b1, REG_CONTROL, 32'd1, 3'd2, 2'b10, 1'b1, job);
+      read = ahb_submit(1'b0, REG_STATUS, '0);
+      queue_pulse_reads(24);
+      start_answer_ns = 0.0;
+      fork
+        begin
+          ahb_wait(start);
+          start_answer_ns = $realtime;
+        end
+      join_none
+
+      edge_ns = clk_rise_ns;
+      while (edge_ns <= data_end_ns)
+        edge_ns += period_ns;
+      pulse_rst_n_at(edge_ns + real'(offset - 1) * period_ns, 1, job + 1);
+      $display("job %0d: rst_n low across one clk edge in clk cycles %0d to %0d, %0.3f ns from the end of START's data phase",
+               job, reset_fall_cycle, reset_rise_cycle, edge_ns + real'(offset - 1) * period_ns - data_end_ns);
+      check_ports_after_pulse(40, 1'b0);
+
+      step = $sformatf("register port after the pulse around the START of job %0d", job);
+      ahb_check(start, 1'b0, "START around the rst_n pulse");
+      ahb_check(read, 1'b0, "status read in the data phase of START");
+      status = ahb_result[read];
+      if (status[BUSY] ? status[ENGINE_RESET] : !(status[ENGINE_RESET] && status[ABORTED]))
+        fail($sformatf("STATUS 0x%02h in the data phase of START: expected BUSY, or ENGINE_RESET with ABORTED", status));
+      if (start_answer_ns <= data_end_ns - hclk_period_ns || start_answer_ns >= data_end_ns)
+        fail("bench: the data phase of START is not in the planned hclk cycle");
+      check_status_after_pulse(job);
+
+      // The withdrawn or lost job never starts once the handshake has closed
+      step = $sformatf("after the pulse around the START of job %0d", job);
+      expect_idle_ports(40);
+      status_read(status);
+      if (status[3:0] != 0 || status[ENGINE_ACTIVE])
+        fail($sformatf("STATUS 0x%02h after the pulse around START: expected no job", status));
+      job++;
+    end
+
+    run_job(job, 4, 3, 1'b1, 0, 0);
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1860,6 +2144,8 @@ module sca_top_tb;
       "fabric_reset": if (seed == 2) test_fabric_reset_at_start(); else test_fabric_reset();
       "registers": test_registers();
       "restart": test_restart();
+      "pulse_results": test_pulse_results();
+      "pulse_start": test_pulse_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks();
