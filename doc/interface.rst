@@ -457,7 +457,8 @@ Resets
      - From the fourth ``clk`` edge after ``rst_n`` falls the compute domain is in reset.
        Counting cycles by the ``clk`` edge that starts them, with ``rst_n`` falling in
        cycle C and rising in cycle R, the internal reset covers cycles C + 3 to R + 2,
-       and R + 3 is the first cycle out of reset (top bench ``test=compute_reset``). A
+       and R + 3 is the first cycle out of reset (top bench ``test=compute_reset``, and
+       ``test=pulse_results`` and ``test=pulse_start`` for pulses of one and two edges). A
        running job is lost with its activation beats and any results not yet
        transferred. The tiles' queues and accumulators, both activation buffer halves
        and the result ring are emptied. ``act_ready``, ``wgt_ready`` and ``res_valid``
@@ -649,8 +650,11 @@ the column is empty no bench test sets up the case.
      - ``test=fabric_reset`` seed 2
    * - ``rst_n`` pulse of one or two ``clk`` cycles, shorter than an ``hclk`` period
      - As for a long compute reset, ``ENGINE_RESET`` is set for at least one ``hclk``
-       cycle, and ``BUSY`` is cleared with ``ABORTED``.
-     - ``test=compute_reset`` seed 2
+       cycle, and ``BUSY`` is cleared with ``ABORTED``. No result of the lost job is
+       offered after it, also when the pulse falls while results drain, the tiles'
+       shadows are full or the result ring is short of room, and ``wgt_ready`` is high
+       from R + 4.
+     - ``test=compute_reset`` seed 2, ``test=pulse_results``
    * - a second ``rst_n`` before ``ENGINE_RESET`` has cleared
      - ``ENGINE_RESET`` stays set, or is set again, for at least one ``hclk`` cycle after
        the second reset, and no job is taken before it clears.
@@ -674,8 +678,9 @@ the column is empty no bench test sets up the case.
        the reset, together with any activation beats already taken. Either way
        ``ENGINE_RESET`` is set, ``BUSY`` is cleared with ``ABORTED``, no result is
        offered, and the job does not start after the reset. This holds for the first
-       START after ``ENGINE_RESET`` clears from an earlier reset as well.
-     - ``test=compute_reset`` seed 1
+       START after ``ENGINE_RESET`` clears from an earlier reset as well. After a pulse
+       of one edge, ``wgt_ready`` is low in R + 3 and high from R + 4.
+     - ``test=compute_reset`` seed 1, ``test=pulse_start``
 
 No unit of the top keeps a priority state, so nothing at the top's pins depends on an
 order kept from before a reset.
