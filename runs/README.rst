@@ -154,6 +154,11 @@ stay in the build folder and are not kept.
      - cd62c42
      - the final views read the final SPEF; the tile's registers lie 176.1 ps
        behind its pin at SS, not 125.4 ps
+   * - Top rebuild on the short-reset mends (``top_short_resets.rst``)
+     - 62be908 to a800ae7
+     - the mended RTL synthesized and placed with no endpoint missing, after the
+       ``hresetn`` path into the compute side's synchronizer got its own bound; the
+       tile rebuilt from an empty build repeats its signed-off ECO
 
 Figures of the level runs
 -------------------------

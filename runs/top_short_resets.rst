@@ -1,0 +1,58 @@
+Top rebuild on the short-reset mends
+====================================
+
+The top's RTL changed at commit 62be908 (drain wait and weight-port copies
+cleared by the internal reset, reset request cleared while both domains are in
+reset), so the top is built again from synthesis. The build folder was empty at
+the start, so the tile was built again as well, with the flow of commit
+a35fb1a and its RTL unchanged since commit 1a30406.
+
+Tile
+----
+
+The tile's stages repeated the signed-off build at the same thread counts. Its
+detailed route ended with no violation, and its ECO read and changed the same
+as in run record "Tile: the input registers' tree scaled with the corner, and
+the ECO's hold repair"::
+
+    eco: shift-mode hold before repair: -0.1 ps, aimed 5.5 ps higher, as read alone
+    eco: shift-mode hold after repair: 13.5 ps
+    eco: 385 cells new, moved or resized, 25 Vt swaps, 764 nets routed again
+
+Its first ECO route stopped on a pin without access point
+(``g_bank[8].u_bank.shadow_value[41]$_DFF_P_/D``, DRT-1231), and the second
+attempt routed every signal net again from its guides, as in that record.
+Sign-off was not run on this copy.
+
+Top synthesis and placement
+---------------------------
+
+Synthesis gave 43,090 cells (43,197 before the mends). The first placement of
+the mended RTL read -119.8 ps on one path, from ``hresetn`` to the first stage
+of its new synchronizer in the compute domain::
+
+    Startpoint: hresetn (input port clocked by hclk)
+    Endpoint: u_job_ctrl.u_sync_request.stage_first[0]$_DFF_P_
+                         1000.0 1000.0 ^ input external delay
+                          938.0  938.0   max_delay
+                                -119.8   slack (VIOLATED)
+
+The bound of 938 ps between the clocks counted the pin's input delay of
+1000 ps. The pin's wire to that stage now gets one compute period after the
+input delay (commit a800ae7, both modes' constraints), and the second
+placement has no endpoint missing at the slow corner with ideal clocks, at 53%
+utilization (140,744 um2 of cells)::
+
+    wns max 0.00
+    tns max 0.00
+
+``sca_top_place_mended.png`` draws this placement (``scripts/layout_boxes.tcl``
+and ``scripts/layout_picture.py``, 900 pixels wide): the tiles, the SRAM columns
+at the west and east edges and the top's registers in the bands and channels,
+much as in the fourteenth placement.
+
+Not yet run
+-----------
+
+The top's tree, global and detailed route, ECO, Vt stage, final layout,
+sign-off and own checks on this RTL.
