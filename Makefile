@@ -51,6 +51,21 @@ $(eval $(call content_stamp,$(TILE)/stamps/vt,flow/common/eco_vt.tcl flow/common
 $(eval $(call content_stamp,$(TILE)/stamps/final,flow/common/final.tcl flow/common/cut_resistance.tcl flow/common/stream.sh flow/common/platform.tcl))
 $(eval $(call content_stamp,$(TILE)/stamps/views,flow/common/views.tcl flow/common/view_limits.py flow/common/platform.tcl flow/sca_tile/func.sdc))
 
+# A stamp is read only once the stage before it has its output. Under make -j
+# the stamps, which depend on nothing but FORCE, were otherwise read at the
+# start of the run, so that an input committed while the build ran was used by
+# its stage and yet seen as a change by the next make, which built the stage
+# again.
+$(TILE)/stamps/floorplan: | $(TILE)/synth/sca_tile.v
+$(TILE)/stamps/pdn: | $(TILE)/floorplan/sca_tile.odb
+$(TILE)/stamps/place: | $(TILE)/pdn/sca_tile.odb
+$(TILE)/stamps/cts: | $(TILE)/place/sca_tile.odb
+$(TILE)/stamps/route: | $(TILE)/cts/sca_tile.odb
+$(TILE)/stamps/detail: | $(TILE)/route/sca_tile_global.odb
+$(TILE)/stamps/eco: | $(TILE)/route/sca_tile.odb
+$(TILE)/stamps/vt: | $(TILE)/eco/sca_tile.odb
+$(TILE)/stamps/final: | $(TILE)/vt/sca_tile.odb
+
 .PHONY: sca_tile-synth sca_tile-floorplan sca_tile-pdn sca_tile-place sca_tile-cts sca_tile-route \
         sca_tile-eco sca_tile-vt sca_tile-final sca_tile-views
 sca_tile-synth: $(TILE)/synth/sca_tile.v

@@ -46,6 +46,18 @@ $(eval $(call content_stamp,$(TOP)/stamps/vt,flow/common/eco_vt.tcl flow/common/
   $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP)/stamps/final,flow/common/final.tcl flow/common/cut_resistance.tcl flow/common/stream.sh flow/common/platform.tcl))
 
+# Each stamp is read once the stage before it has its output (see the tile's).
+$(TOP)/stamps/floorplan: | $(TOP)/synth/sca_top.v
+$(TOP)/stamps/pdn: | $(TOP)/floorplan/sca_top.odb
+$(TOP)/stamps/place: | $(TOP)/pdn/sca_top.odb
+$(TOP)/stamps/cts: | $(TOP)/place/sca_top.odb
+$(TOP)/stamps/route: | $(TOP)/cts/sca_top.odb
+$(TOP)/stamps/detail: | $(TOP)/route/sca_top_global.odb
+$(TOP)/stamps/eco: | $(TOP)/route/sca_top.odb
+$(TOP)/stamps/supply: | $(TOP)/eco/sca_top.odb
+$(TOP)/stamps/vt: | $(TOP)/supply/sca_top.odb
+$(TOP)/stamps/final: | $(TOP)/vt/sca_top.odb
+
 # openroad stage of the top: stage name, tile's views
 define top_stage
 	mkdir -p $(TOP)/logs $(TOP)/reports $(TOP)/$(1)
