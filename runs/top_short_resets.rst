@@ -21,8 +21,26 @@ the ECO's hold repair"::
 
 Its first ECO route stopped on a pin without access point
 (``g_bank[8].u_bank.shadow_value[41]$_DFF_P_/D``, DRT-1231), and the second
-attempt routed every signal net again from its guides, as in that record.
-Sign-off was not run on this copy.
+attempt routed every signal net again from its guides to zero violations, as
+in that record. The Vt stage gave the same figures as the signed-off build::
+
+    eco vt: 17 cells changed their Vt
+    eco after Vt swaps: worst setup 16.1 ps, worst hold 5.8 ps
+
+``signoff run signoff/sca_tile.toml`` at commit 4f9778d on this copy (9 min)::
+
+    figures: synth_cells=49669 die_area_um2=15695 ... setup_slack_ns=0.003915
+             hold_slack_ns=0.005847 timed_endpoints=39660 exceptions=2
+    SIGNOFF PASS sca_tile: 28 passed; not applicable: frozen, macros, antenna,
+             rebuilt, levels, faults
+
+The make graph read every stamp of a ``make -j2`` run at its start, so the
+tile's ECO stamp held the sums of ``flow/common/eco.tcl`` from before a commit
+that its ECO then ran with. The next make, for the top, saw the stamp differ and
+removed the tile's ECO database to build it again; it was stopped, and the
+top's tree and routing stages were run by hand with make's commands on the
+tile's final views. Since commit 4f9778d a stamp is read only once the stage
+before it has its output.
 
 Top synthesis and placement
 ---------------------------
