@@ -69,8 +69,32 @@ and ``scripts/layout_picture.py``, 900 pixels wide): the tiles, the SRAM columns
 at the west and east edges and the top's registers in the bands and channels,
 much as in the fourteenth placement.
 
+Tree and global route
+---------------------
+
+The tree stage (10 min) on the tile's final views put 23 clock gates of more
+than 96 registers on buffers of their own, read the taps with placement wires
+at 592.8 to 660.8 ps against the tiles' registers at 601.6 ps, repaired
+functional hold with 4,766 buffers and shift-mode hold with 9, and ended at
+-69.8 ps of setup and +4.7 ps of hold with placement wires. The route stage
+(11 min) balanced the taps again on the global route's parasitics (14 delay
+buffers added, none removed), repaired hold with 638 more buffers, and ended
+with no overflow::
+
+    clock rebalance: 25 delay buffers of 22.9 ps each at SS, tiles' registers at 524.6 ps
+    Total              20611942       1840661            8.93%             0 /  0 /  0
+    worst slack max 2.8
+    worst slack min -0.1
+
+At SS on the global route (``route_clock_groups.rpt``) the tiles' clock pins lie
+at 347.8 to 349.8 ps and the top's 7,058 registers at 487.9 ps
+(``clk_top_west_2_tap_out``) to 561.6 ps (``clk_top_west_3_tap_out``, 424
+registers, 24.4 ps after the tiles' registers in the mean, with no delay buffer
+to take out). On the earlier rebuild's global route the top's registers lay at
+468.5 to 583.7 ps, with setup -17.5 ps and hold +6.4 ps.
+
 Not yet run
 -----------
 
-The top's tree, global and detailed route, ECO, Vt stage, final layout,
-sign-off and own checks on this RTL.
+The detailed route started at 02:38 with 10 threads. The ECO, Vt stage, final
+layout, sign-off and own checks on this RTL are still to run.
