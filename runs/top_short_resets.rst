@@ -93,6 +93,14 @@ registers, 24.4 ps after the tiles' registers in the mean, with no delay buffer
 to take out). On the earlier rebuild's global route the top's registers lay at
 468.5 to 583.7 ps, with setup -17.5 ps and hold +6.4 ps.
 
+Four-state reset check
+----------------------
+
+``scripts/own/reset_xcheck.sh`` on the top's synthesized netlist of this build
+with the tile's final netlist (1 min 36 s)::
+
+    PASS reset xcheck: 7 control outputs known from reset on, through power-up and a job of 32 result beats
+
 Not yet run
 -----------
 
