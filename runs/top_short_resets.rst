@@ -101,8 +101,32 @@ with the tile's final netlist (1 min 36 s)::
 
     PASS reset xcheck: 7 control outputs known from reset on, through power-up and a job of 32 result beats
 
+Detailed route
+--------------
+
+The detailed route ran at 10 threads from 02:38, with memory in use at 19 to
+26 GB. Violations after each iteration, from the reports written after each::
+
+    iteration         1      2      3      4      5      6      7
+    violations    3,415  2,855    170     49     43     40     40
+    report time   03:34  03:53  04:04  04:12  04:18  04:22  04:26
+
+Of the 40 left after the 7th iteration, 33 are M3 spacing (19) or shorts (14)
+between a signal net and VDD or VSS, and every one of them lies within 0.4 um
+of an M7 strap's centre line (straps every 5.4 um from x = 3.78 um). There the
+grid's M2-to-M7 stack sits on each rail of the strap's net, and its V2 and V3
+arrays (seven cuts across the strap's 0.544 um) leave an M3 pad of about
+0.5 x 0.03 um on every other rail, so a pin under a strap has no free vertical
+M3 track past the next rail. For example at (122.44, 337.50) um the VSS stack
+(``VIA23_1_7_78_78`` and ``VIA34_1_7_78_78`` from x = 122.326 to 122.834)
+meets clock net ``clknet_4_7_0__37756_``, whose flops
+(``u_drain.g_requant[0].u_requant.level_4_reg[*]``) abut under the strap. The
+other 7 are rechecks on signal nets. The earlier rebuild's 15 violations left
+after its ECO were of the same kind. Not yet tried: fewer cuts across the
+stacks' lower arrays (``add_pdn_connect`` limits them), or cells moved out from
+under the straps in the ECO.
+
 Not yet run
 -----------
 
-The detailed route started at 02:38 with 10 threads. The ECO, Vt stage, final
-layout, sign-off and own checks on this RTL are still to run.
+The ECO, Vt stage, final layout, sign-off and own checks on this RTL.
