@@ -107,11 +107,24 @@ Detailed route
 The detailed route ran at 10 threads from 02:38, with memory in use at 19 to
 26 GB. Violations after each iteration, from the reports written after each::
 
-    iteration         1      2      3      4      5      6      7
-    violations    3,415  2,855    170     49     43     40     40
-    report time   03:34  03:53  04:04  04:12  04:18  04:22  04:26
+    iteration         1      2      3      4      5      6      7      8
+    violations    3,415  2,855    170     49     43     40     40     10
+    report time   03:34  03:53  04:04  04:12  04:18  04:22  04:26  05:02
 
-Of the 40 left after the 7th iteration, 33 are M3 spacing (19) or shorts (14)
+The stage ended at 05:03 (2 h 22 min), with 1,052,088 um of wire, no antenna
+violation, 53% utilization, and a peak of 36.8 GB at 10 threads (47.7 GB at 12
+on the earlier rebuild)::
+
+    [INFO DRT-0267] cpu time = 18:22:52, elapsed time = 02:22:02, memory = 33198.88 (MB), peak = 36824.33 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+    Design area 141495 um^2 53% utilization.
+
+All 10 that the 8th iteration (stubborn tiles) left are M3 spacing (6) or
+shorts (4) to VDD or VSS within 0.4 um of an M7 strap's centre, on six nets,
+two of them clock nets (``clknet_4_7_0__37756_`` and the gated
+``clonenet_1__37745_``).
+
+Of the 40 left after the 7th iteration, 33 were M3 spacing (19) or shorts (14)
 between a signal net and VDD or VSS, and every one of them lies within 0.4 um
 of an M7 strap's centre line (straps every 5.4 um from x = 3.78 um). There the
 grid's M2-to-M7 stack sits on each rail of the strap's net, and its V2 and V3
@@ -121,7 +134,7 @@ M3 track past the next rail. For example at (122.44, 337.50) um the VSS stack
 (``VIA23_1_7_78_78`` and ``VIA34_1_7_78_78`` from x = 122.326 to 122.834)
 meets clock net ``clknet_4_7_0__37756_``, whose flops
 (``u_drain.g_requant[0].u_requant.level_4_reg[*]``) abut under the strap. The
-other 7 are rechecks on signal nets. The earlier rebuild's 15 violations left
+other 7 were rechecks on signal nets, which the 8th iteration cleared. The earlier rebuild's 15 violations left
 after its ECO were of the same kind. Not yet tried: fewer cuts across the
 stacks' lower arrays (``add_pdn_connect`` limits them), or cells moved out from
 under the straps in the ECO.
