@@ -112,7 +112,8 @@ reason = "the compute side's state and reset request, levels held until the regi
 [[crossing]]
 scheme = "synchroniser"
 from = ["hresetn"]
-reason = "the register port's reset, synchronized into the compute domain, where it clears the reset request while both domains are in reset"
+to = ["u_job_ctrl.u_sync_request.stage_first[0]"]
+reason = "the register port's reset, synchronized into the compute domain, where it clears the reset request while both domains are in reset; in the register domain it is that domain's synchronous reset (design.json), so the entry names only the compute side's first stage"
 
 [[crossing]]
 scheme = "qualified"
