@@ -139,7 +139,101 @@ after its ECO were of the same kind. Not yet tried: fewer cuts across the
 stacks' lower arrays (``add_pdn_connect`` limits them), or cells moved out from
 under the straps in the ECO.
 
-Not yet run
------------
+ECO with two-cut stack arrays
+-----------------------------
 
-The ECO, Vt stage, final layout, sign-off and own checks on this RTL.
+Commit e75f90a made the ECO's edits replace every V2 and V3 array of the
+M2-to-M7 stacks (43,020 of each, ``VIA23_1_7_78_78`` and ``VIA34_1_7_78_78``)
+by two cuts at the same pitch and centre (M3 pad 0.106 um for 0.496), and gave
+the shift constraints' bound on ``hresetn`` the mode's own input delay (the
+first ECO session read shift-mode setup at -3300.9 ps at SS under the old
+bound, 484.4 ps with the new one). The ECO session on the routed database::
+
+    eco routed: func SS, worst setup -61.8 ps, worst hold 20.7 ps, alone
+    eco routed: func FF, worst setup 177.1 ps, worst hold -15.9 ps, alone
+    eco grid: 43020 stack arrays VIA23_1_7_78_78 replaced by VIA23_1_2_78_78
+    eco grid: 43020 stack arrays VIA34_1_7_78_78 replaced by VIA34_1_2_78_78
+    eco: shift-mode hold after repair: 8.4 ps
+    eco: 383 cells new, moved or resized, 36 Vt swaps, 732 nets routed again
+
+Its first routing attempt stopped after its first iteration (61 minutes) on
+a pin without access point (``res_data[3]$_DFF_P_/D``, DRT-1231), and the
+second routed every signal net again from its guides: 1 h 35 min at 10
+threads, peak 27.9 GB, no antenna violation, and violations after each
+iteration of 1,838, 1,243, 29, 2, 2 and then 0 at the 6th. The router left
+nothing at the straps, where the detailed route had left all ten. After the
+ECO, and after the Vt stage (41 cells changed their Vt)::
+
+    eco after repair: func SS, worst setup -50.0 ps, worst hold 27.7 ps, alone
+    eco after repair: func FF, worst setup 179.8 ps, worst hold -3.0 ps, alone
+    eco after pass 3: func SS, worst setup -25.9 ps, worst hold 27.2 ps, alone
+    eco after pass 3: func FF, worst setup 182.6 ps, worst hold 2.0 ps, alone
+    eco after pass 3: shift FF, worst setup 674.1 ps, worst hold 7.3 ps, alone
+
+The ECO's repair had read the functional setup at +3.9 ps: the nets that it
+changed have no extracted parasitics in that session and are timed without
+wires (EST-0027), so the routed result came out 54 ps worse on the ``pop``
+path.
+
+First sign-off
+--------------
+
+``signoff run signoff/sca_top.toml --record -j 14`` on that final layout, at
+commit e75f90a (45 minutes; excerpt)::
+
+    FAIL  crossings    6 of 7 items passed
+            fail synchroniser/hresetn: hresetn reaches clknet_0__37746_.ENA, which is no flip-flop, ... and 234 more
+    FAIL  electrical   3 of 13 items passed
+            fail slew/func/SS: 175 pins over; worst wire18704/A 0.3732 ns (at most 0.32)
+            fail capacitance/func/FF: 1 pins over; worst clone_1__73037_/GCLK 101.4 fF (at most 92.16)
+    FAIL  slack        35 of 40 items passed
+            fail setup/func/SS: -0.025856 ns (at least 0), g_tile[0].u_tile/pop[8] to u_feed.pop_return[8]$_DFF_P_/D; 2 of 18710 endpoints miss
+            fail pending/hold/func/FF, hold/shift/SS, TT, FF: nothing fails under the pending row
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 235.57 ps (at most 60), job_shift[36]$_DFF_P_/CLK; 173 of 7735 pins over
+    PASS  lvs          7 of 7 items passed
+    FAIL  ir           2 of 3 items passed
+            fail pending/drop/VDD: nothing fails under the pending row sca_top:ir:drop/VDD: remove the row
+    FAIL  routing      5 of 6 items passed
+            fail rules/Metal_Spacing/M7: 2 ...: clk_inputs_branch_2_out and net11893 at 19.384 213.070 um,
+                 clk_top_west_4_wire_2_out and u_wgt_ingest.g_bank[0].u_sram.macro_read_data[11] at 69.136 183.565 um
+    FAIL  drc          3 of 4 items passed
+            fail rule/M7.W.3: 14 of 'M7 horizontal width may not be an even integer multiple of its minimum width'
+                 at (248.66, 327.15) in sca_top, ... ; stock blocks have none
+    SIGNOFF FAIL sca_top (not signed off): 22 passed; failed: crossings, routing, ir, drc, slack, electrical; open: clocks
+
+Passed besides: lock, design, size, bench, structure, equiv, placement,
+coverage, parasitics, grid, corners, gatesim, macros, power, mutants,
+constrained, exceptions, sdc, rtl, levels and goals. The denser M8 and M9 grid
+and the two-cut stacks pass static IR drop, and hold passes in every mode and
+corner, so five rows of ``signoff/pending`` were read as fixed.
+
+* Crossings: the ``hresetn`` entry took every reach of ``hresetn``, which is
+  the register domain's synchronous reset, and failed on that domain's clock
+  gates. With ``to`` naming the compute side's first stage (commit 0c9ecf0),
+  ``signoff run --only crossings`` passes 7 of 7 on the same layout.
+* Clock slew, the 168 clock pins of the 175 slew misses at SS, and the
+  capacitance miss: the route stage's timing repair had cloned the clock gate
+  of ``job_scale`` and ``job_shift``, and the clone drove 168 clock pins with
+  no tree below it.
+* The other seven slew misses: buffers that the ECO's slew repair put on long
+  wires, each driven by a BUFx2 over the next stretch.
+* M7 spacing: two signal nets beside clock wires that have a double-spacing
+  rule.
+* M7.W.3: the 14 edges are seven M7 pads 64 nm wide where clock nets
+  (``clk_inputs_branch_3_out``, ``clk_inputs_wire_1_3_out``,
+  ``clk_inputs_wire_2_2_out``, ``clk_top_north_1_wire_1_out`` and
+  ``clk_top_north_1_wire_2_out``) step between M6 and M8 on short M7 stubs;
+  no edit for them is made.
+* Setup: the ``pop`` path from tile 0 across the die to ``u_feed``, the
+  README's known long path.
+
+The project's flat timing on the same final layout (``make
+own-flat-timing-sca_top-SS own-flat-timing-sca_top-FF``) read setup +2.2 ps at
+SS, with both loops single-cycle in all eight tiles and no exception, and hold
+-1.0 ps at FF, from tile 1's ``drain_data[19]`` to the top's
+``u_drain.accumulator[43]``, where sign-off on the tile's views read +2.0 ps
+(the tile's register clocked at 324.7 ps, the top's at 388.6 ps)::
+
+    PASS sca_top: worst setup slack 2.2 ps                       (SS)
+    FAIL sca_top: worst hold slack -1.0 ps                       (FF)
