@@ -41,6 +41,8 @@ $(eval $(call content_stamp,$(TOP)/stamps/route,flow/sca_top/route.tcl flow/sca_
 $(eval $(call content_stamp,$(TOP)/stamps/detail,flow/sca_top/detail_route.tcl flow/sca_top/func.sdc $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP)/stamps/eco,flow/common/eco.tcl flow/common/shift_hold.tcl flow/common/judge.tcl flow/common/clock_tree.tcl flow/common/eco_setup.tcl flow/common/eco_route.tcl flow/common/eco.sh flow/common/extract.tcl flow/common/cut_resistance.tcl flow/sca_top/eco_access_nets.txt flow/sca_top/eco_edits.tcl flow/sca_top/func.sdc \
   $(TOP_COMMON)))
+$(eval $(call content_stamp,$(TOP)/stamps/mend,flow/sca_top/mend.tcl flow/common/eco_setup.tcl flow/common/clock_tree.tcl flow/common/extract.tcl \
+  flow/common/cut_resistance.tcl flow/sca_top/func.sdc $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP)/stamps/supply,flow/sca_top/tile_supply.tcl $(TOP_COMMON)))
 $(eval $(call content_stamp,$(TOP)/stamps/vt,flow/common/eco_vt.tcl flow/common/judge.tcl flow/common/eco_setup.tcl flow/common/extract.tcl flow/common/cut_resistance.tcl flow/sca_top/func.sdc \
   $(TOP_COMMON)))
@@ -54,7 +56,8 @@ $(TOP)/stamps/cts: | $(TOP)/place/sca_top.odb
 $(TOP)/stamps/route: | $(TOP)/cts/sca_top.odb
 $(TOP)/stamps/detail: | $(TOP)/route/sca_top_global.odb
 $(TOP)/stamps/eco: | $(TOP)/route/sca_top.odb
-$(TOP)/stamps/supply: | $(TOP)/eco/sca_top.odb
+$(TOP)/stamps/mend: | $(TOP)/eco/sca_top.odb
+$(TOP)/stamps/supply: | $(TOP)/mend/sca_top.odb
 $(TOP)/stamps/vt: | $(TOP)/supply/sca_top.odb
 $(TOP)/stamps/final: | $(TOP)/vt/sca_top.odb
 
@@ -65,7 +68,8 @@ define top_stage
 	  -log $(TOP)/logs/$(1).log flow/sca_top/$(1).tcl
 endef
 
-.PHONY: sca_top-synth sca_top-floorplan sca_top-pdn sca_top-place sca_top-cts sca_top-route sca_top-eco sca_top-vt sca_top-final
+.PHONY: sca_top-synth sca_top-floorplan sca_top-pdn sca_top-place sca_top-cts sca_top-route sca_top-eco sca_top-mend sca_top-vt \
+        sca_top-final
 sca_top-synth: $(TOP)/synth/sca_top.v
 sca_top-floorplan: $(TOP)/floorplan/sca_top.odb
 sca_top-pdn: $(TOP)/pdn/sca_top.odb
@@ -73,6 +77,7 @@ sca_top-place: $(TOP)/place/sca_top.odb
 sca_top-cts: $(TOP)/cts/sca_top.odb
 sca_top-route: $(TOP)/route/sca_top.odb
 sca_top-eco: $(TOP)/eco/sca_top.odb
+sca_top-mend: $(TOP)/mend/sca_top.odb
 sca_top-vt: $(TOP)/vt/sca_top.odb
 sca_top-final: $(TOP)/final/sca_top.gds
 
@@ -106,10 +111,16 @@ $(TOP)/route/sca_top.odb: $(TOP)/route/sca_top_global.odb $(TOP)/stamps/detail $
 $(TOP)/eco/sca_top.odb: $(TOP)/route/sca_top.odb $(TOP)/stamps/eco $(TILE)/views/sca_tile.lef
 	flow/common/eco.sh sca_top $(TOP_THREADS)
 
+# The mend edits the ECO's routed database where sign-off found misses that
+# the ECO's repairs do not reach (flow/sca_top/mend.tcl).
+$(TOP)/mend/sca_top.odb: $(TOP)/eco/sca_top.odb $(TOP)/stamps/mend $(TILE)/views/sca_tile.lef
+	mkdir -p $(@D) $(TOP)/logs $(TOP)/reports
+	LEVEL=sca_top openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(TOP)/logs/mend.log flow/sca_top/mend.tcl
+
 # The tile's supply pins and the cuts on them follow the tile's final LEF.
-$(TOP)/supply/sca_top.odb: $(TOP)/eco/sca_top.odb $(TOP)/stamps/supply $(TILE)/views/sca_tile.lef
+$(TOP)/supply/sca_top.odb: $(TOP)/mend/sca_top.odb $(TOP)/stamps/supply $(TILE)/views/sca_tile.lef
 	mkdir -p $(@D) $(TOP)/logs
-	DESIGN=$(TOP)/eco/sca_top.odb DEF=$(TOP)/supply/sca_top_eco.def openroad -no_init -no_splash -exit \
+	DESIGN=$(TOP)/mend/sca_top.odb DEF=$(TOP)/supply/sca_top_eco.def openroad -no_init -no_splash -exit \
 	  -log $(TOP)/logs/supply_def.log flow/sca_top/tile_supply.tcl
 	DEF=$(TOP)/supply/sca_top_eco.def OUTPUT=$@ openroad -no_init -no_splash -exit \
 	  -log $(TOP)/logs/supply.log flow/sca_top/tile_supply.tcl
