@@ -237,3 +237,36 @@ SS, with both loops single-cycle in all eight tiles and no exception, and hold
 
     PASS sca_top: worst setup slack 2.2 ps                       (SS)
     FAIL sca_top: worst hold slack -1.0 ps                       (FF)
+
+Mend
+----
+
+The misses above that the ECO's repairs do not reach are edited on the ECO's
+routed database by ``flow/sca_top/mend.tcl``, a stage between the ECO and the
+supply stage, whose touched nets are routed again and every other wire kept.
+
+First mend (commit 82b72c1): the cloned gate's clock net, 168 register clock
+pins, got eight leaf buffers of at most 24 pins each; ten buffers took the next
+drive for slew (the worst 393.5 ps at ``wire18704/A`` in the session's own
+extraction); the two signal nets beside clock wires on M7 were routed again::
+
+    mend: clock net clonenet_1__37745_ drove 168 register clock pins, now 8 leaves of at most 24
+    mend: 10 drivers made stronger for slew
+    mend: 18 cells new, moved or resized, 31 nets routed again
+
+Its route took 57 minutes at 10 threads (peak 29.9 GB): 389 violations after
+the first iteration, mostly M2 spacing to the rails at the register port's
+clock gates, 378, 7, 2, 2 and 0 after the sixth. The Vt stage after it::
+
+    eco before Vt swaps: func SS, worst setup -14.8 ps, worst hold -1.2 ps, alone
+    eco before Vt swaps: func FF, worst setup 183.1 ps, worst hold -30.6 ps, alone
+    eco after pass 3: func SS, worst setup 5.2 ps, worst hold 27.3 ps, alone
+    eco after pass 3: func FF, worst setup 183.1 ps, worst hold -21.3 ps, alone
+    eco vt: 61 cells changed their Vt
+
+Setup now passes on the ``pop`` path, whose driver at ``pop_return[14]`` was
+one of the ten. Functional hold at FF fails from ``job_scale`` and
+``job_shift`` to ``u_drain.g_requant[2].u_requant.settings_stage``: with their
+leaves the registers are clocked earlier than under the gate's 235 ps slew,
+which the ECO's hold repair had counted on. Sign-off on this layout was
+started and stopped, to make room for the second mend.
