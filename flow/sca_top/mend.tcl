@@ -140,6 +140,42 @@ foreach name $mend_nets {
   }
 }
 
+# 4. HOLD AFTER THE NEW LEAVES
+# With its leaves, the cloned gate's registers are clocked earlier than
+# under the gate's 235 ps slew, and the Vt stage after the first mend read
+# functional hold at FF at -30.6 ps, from job_scale and job_shift to
+# u_drain.g_requant[2].u_requant.settings_stage, -21.3 ps after its swaps.
+# Hold is repaired here, where buffers can still be placed and routed. The
+# new leaf nets have no extracted wires in this session, so their registers
+# read clocked early, which errs on the side of more delay.
+repair_timing -hold -hold_margin $hold_margin
+
+# 5. M7 WIDTH OF THE CLOCK TRUNK'S RULE
+# Sign-off's DRC read M7.W.3 (a width that is an even multiple of the
+# minimum) at seven M7 stubs of five trunk nets, where the trunk's
+# non-default rule gives M7 0.064 um, twice the minimum; the technology's
+# width table on M7 allows 0.032 and 0.16 um. The rule keeps its double
+# spacing and takes the minimum width on M7, and the five nets are routed
+# again.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} {
+  error "mend: the design has no non-default rule clock_trunk"
+}
+set trunk_m7 [$trunk_rule getLayerRule [[ord::get_db_tech] findLayer M7]]
+if {$trunk_m7 eq "NULL"} {
+  error "mend: the rule clock_trunk has no M7 width"
+}
+$trunk_m7 setWidth [[[ord::get_db_tech] findLayer M7] getWidth]
+set trunk_stub_nets {clk_inputs_branch_3_out clk_inputs_wire_1_3_out clk_inputs_wire_2_2_out
+  clk_top_north_1_wire_1_out clk_top_north_1_wire_2_out}
+foreach name $trunk_stub_nets {
+  if {[$block findNet $name] eq "NULL"} {
+    error "mend: the design has no net $name"
+  }
+  lappend mend_nets $name
+}
+puts "mend: rule clock_trunk takes [ord::dbu_to_microns [$trunk_m7 getWidth]] um on M7, [llength $trunk_stub_nets] trunk nets routed again"
+
 # PLACEMENT
 # Only new and resized cells may move.
 set locked {}
