@@ -14,18 +14,18 @@ sca_tile,timed_endpoints,39660
 sca_tile,wire_length_um,350012
 sca_top,bench_accumulations_per_cycle,102.05
 sca_top,bench_lanes,16
-sca_top,cell_area_um2,8367.45
+sca_top,cell_area_um2,8380.02
 sca_top,core_area_um2,264855
 sca_top,die_area_um2,267219
 sca_top,excepted_endpoints,894
 sca_top,exceptions,19
-sca_top,hold_slack_ns,0.002
+sca_top,hold_slack_ns,0.006086
 sca_top,max_delays_ns,8.814
 sca_top,outline_area,267219
 sca_top,period_ns,0.938
 sca_top,power_mw,178.983
-sca_top,setup_slack_ns,-0.025856
+sca_top,setup_slack_ns,0.004898
 sca_top,synth_cells,43074
 sca_top,throughput_share,0.797266
 sca_top,timed_endpoints,37800
-sca_top,wire_length_um,1.05031e+06
+sca_top,wire_length_um,1.05064e+06

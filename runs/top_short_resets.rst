@@ -270,3 +270,74 @@ one of the ten. Functional hold at FF fails from ``job_scale`` and
 leaves the registers are clocked earlier than under the gate's 235 ps slew,
 which the ECO's hold repair had counted on. Sign-off on this layout was
 started and stopped, to make room for the second mend.
+
+Second mend (commit 26127d3) repairs hold after its edits, where buffers can
+still be placed and routed, and gives the trunk's non-default rule the
+minimum width on M7 (0.032 um, double spacing kept) with the five trunk nets
+of the M7.W.3 stubs routed again::
+
+    mend: clock net clonenet_1__37745_ drove 168 register clock pins, now 8 leaves of at most 24
+    mend: 10 drivers made stronger for slew
+    [INFO RSZ-0032] Inserted 147 hold buffers.
+    mend: rule clock_trunk takes 0.032 um on M7, 5 trunk nets routed again
+    mend: 165 cells new, moved or resized, 289 nets routed again
+
+Its route ended with no violation (446, 393, 5, 2, 2 and 0 after the sixth
+iteration). The Vt stage after it (30 cells changed their Vt)::
+
+    eco before Vt swaps: func SS, worst setup -14.9 ps, worst hold 27.8 ps, alone
+    eco before Vt swaps: func FF, worst setup 183.3 ps, worst hold 7.7 ps, alone
+    eco after pass 3: func SS, worst setup 4.9 ps, worst hold 27.4 ps, alone
+    eco after pass 3: func FF, worst setup 183.3 ps, worst hold 6.1 ps, alone
+    eco after pass 3: shift FF, worst setup 674.1 ps, worst hold 8.3 ps, alone
+
+Second sign-off
+---------------
+
+``signoff run signoff/sca_top.toml --record -j 14`` on the final layout after
+the second mend, at commit 26127d3 (37 minutes; excerpt)::
+
+    FAIL  electrical   11 of 15 items passed
+            fail slew/func/SS: 1 pins over; worst wire18704/A 0.3246 ns (at most 0.32)
+            fail pending/slew/func/FF: nothing fails under the pending row sca_top:electrical:slew/func/FF: remove the row
+    PASS  slack        36 of 36 items passed
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 93.467 ps (at most 60), u_job_ctrl.request_sync$_DFF_P_/CLK; 5 of 7735 pins over
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    figures: ... setup_slack_ns=0.004898 hold_slack_ns=0.006086 timed_endpoints=37800 ...
+    SIGNOFF FAIL sca_top (not signed off): 27 passed; failed: electrical; open: clocks
+
+Every other check passed: lock, design, size, bench, structure, crossings,
+equiv, coverage, placement, gatesim, grid, parasitics, power, corners, macros,
+mutants, exceptions, constrained, sdc, rtl, levels and goals. What is left:
+
+* Slew at SS on one pin, ``wire18704/A`` at 324.6 ps (limit 320), behind
+  ``wire26788``, which the mend made a BUFx4f and the Vt stage an SLVT one;
+  the Vt stage read the same figure. A stronger driver or a buffer on that
+  wire needs another routed edit.
+* Clock slew at TT on five pins of one tree leaf,
+  ``clknet_4_10_0_clk_top_north_2_tap_out`` (worst 93.5 ps at
+  ``u_job_ctrl.request_sync``), whose sinks lie close together but far from
+  their leaf buffer; the ECO's leaf split cuts by the sinks' spread and added
+  nothing (the ECO read 97.0 ps there at SS).
+
+The rows of ``signoff/pending`` for slew at FF are removed as sign-off asked,
+and rows for slew at SS and for the leaf's clock slew stand in their place.
+
+Own checks on the final layout after the second mend::
+
+    PASS sca_top: worst setup slack 18.5 ps                      (flat timing, SS)
+    FAIL sca_top: worst hold slack -1.0 ps                       (flat timing, FF)
+         g_tile[1].u_tile/drain_data[19] to u_drain.accumulator[43]
+    FAIL skew over both levels: 136.3 ps, limit 100 ps           (SS; 107.5 ps at FF)
+    PASS sca_top insertion delay: 575.8 ps, limit 595 ps         (SS)
+    PASS scan shift: 36 chains, longest 2436 flops
+
+The flat hold miss is a tile output wired straight into a top register (the
+tile's register at 324.7 ps at FF, the top's at 388.6 ps), which sign-off on
+the tile's views reads as met: nothing at the top can be swapped on it. The
+own checks' utilization, four-state and views figures of this layout are in
+the README where they were run.
