@@ -155,10 +155,14 @@ stay in the build folder and are not kept.
      - the final views read the final SPEF; the tile's registers lie 176.1 ps
        behind its pin at SS, not 125.4 ps
    * - Top rebuild on the short-reset mends (``top_short_resets.rst``)
-     - 62be908 to a800ae7
+     - 62be908 to 26127d3
      - the mended RTL synthesized and placed with no endpoint missing, after the
        ``hresetn`` path into the compute side's synchronizer got its own bound; the
-       tile rebuilt from an empty build repeats its signed-off ECO
+       tile rebuilt from an empty build repeats its signed-off ECO; two-cut V2
+       and V3 arrays in the strap stacks free M3 for the router (10 violations to
+       none); a mend stage gives a cloned clock gate leaves, repairs hold after
+       them and gives the trunk rule a legal M7 width; sign-off passes 27
+       checks and fails one pin's slew, with five clock pins open
 
 Figures of the level runs
 -------------------------
