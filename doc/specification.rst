@@ -653,9 +653,12 @@ buffer's input, plus the wire's own Elmore delay:
 The first build measured about 45 ps a stage on 90 um stages on M5, which the table
 reproduces. On M6 and M7 the delay per um stays within 5% of its least from 120 to
 200 um, so the trunk places a buffer at most every 160 um. Its wires carry a
-non-default rule with double spacing. On M7 the width is doubled too. M4, M5 and M6
-keep the layer's own width at detailed route, because M4 and M5 take only the widths
-of their width table and the layout rules refuse a 64 nm wire on M6 (M6.W.3). The
+non-default rule with double spacing. M4, M5, M6 and M7 keep the layer's own width
+in the final layout, because M4 and M5 take only the widths of their width table
+and the layout rules refuse a 64 nm wire on M6 (M6.W.3) and on M7 (M7.W.3): the
+tree stage defines the rule at 64 nm on M7, and the mend stage sets it to the
+layer's width on the routed database and routes again the trunk nets whose M7
+stubs the rules refused. The
 global router takes the trunk's nets with M6 and M7 as their only layers, the
 horizontal legs on M6 and the vertical on M7, where the trunk takes about 270 ps of
 wire and buffer delay against about 370 ps on M5. The leaves to the tiles' M5 pins
@@ -744,7 +747,10 @@ registers' tree scaled with the corner, and the ECO's hold repair").
 The top's grid has these parts:
 
 * M1 and M2 rails in the bands and channels, joined to M7 by a via stack at every
-  crossing. The rails stop short of each tile by the keep-out, and the tile grid's
+  crossing. The grid stage lays the stack's V2 and V3 arrays with seven cuts
+  across the strap, and the ECO cuts them to two at the same pitch, so that
+  the stack's M3 pad leaves the vertical M3 tracks under the strap free; the
+  stack's V5 has one cut. The rails stop short of each tile by the keep-out, and the tile grid's
   halo is a row pair shorter, so the rail on the rows' edge takes its stacks along
   the tile too. Fed from its ends alone, that rail had read 20.3% at sign-off.
 * M7 straps 0.544 um wide every 10.8 um over the whole die, the tiles included. They
