@@ -335,9 +335,9 @@ Own checks on the final layout after the second mend::
     FAIL skew over both levels: 136.3 ps, limit 100 ps           (SS; 107.5 ps at FF)
     PASS sca_top insertion delay: 575.8 ps, limit 595 ps         (SS)
     PASS scan shift: 36 chains, longest 2436 flops
+    PASS reset xcheck: 7 control outputs known from reset on, through power-up and a job of 32 result beats
 
 The flat hold miss is a tile output wired straight into a top register (the
 tile's register at 324.7 ps at FF, the top's at 388.6 ps), which sign-off on
 the tile's views reads as met: nothing at the top can be swapped on it. The
-own checks' utilization, four-state and views figures of this layout are in
-the README where they were run.
+own utilization check reads 53.4% (7.6% SLVT).
