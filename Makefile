@@ -163,6 +163,7 @@ views: sca_tile-views
 SCA_TOP_EARLY = build/sca_top/synth/sca_top.v
 SCA_TOP_EARLY_TARGET = sca_top-synth
 -include flow/sca_top/sca_top.mk
+-include flow/sca_top_eco/sca_top_eco.mk
 
 # MODEL
 # The bit-exact model's tests, and the cycle model's throughput at the top
@@ -180,18 +181,19 @@ model:
 # Every level from RTL to GDS, the sign-off of each, the tile first, and the
 # project's own checks.
 .PHONY: signoff handoff
-signoff: sca_tile-final sca_tile-views sca_top-final
+signoff: sca_tile-final sca_tile-views sca_top-final sca_top_eco-final sca_top_eco-synth
 	signoff run signoff/sca_tile.toml
 	signoff run signoff/sca_top.toml
+	signoff run signoff/sca_top_eco.toml
 	$(MAKE) own-checks
 
 HANDOFF = build/handoff
-handoff: sca_tile-final sca_tile-views sca_top-final
+handoff: sca_tile-final sca_tile-views sca_top_eco-final
 	mkdir -p $(HANDOFF)
 	cp $(TILE)/final/sca_tile.gds $(TILE)/final/sca_tile.v $(TILE)/final/sca_tile.spef $(HANDOFF)/
 	cp $(TILE)/views/sca_tile.lef $(TILE)/views/sca_tile_ss.lib $(TILE)/views/sca_tile_tt.lib \
 	  $(TILE)/views/sca_tile_ff.lib $(HANDOFF)/
-	cp $(TOP)/final/sca_top.gds $(TOP)/final/sca_top.v $(TOP)/final/sca_top.spef $(HANDOFF)/
+	cp $(ECO)/final/sca_top.gds $(ECO)/final/sca_top.v $(ECO)/final/sca_top.spef $(HANDOFF)/
 	cp flow/sca_tile/func.sdc $(HANDOFF)/sca_tile_func.sdc
 	cp flow/sca_tile/shift.sdc $(HANDOFF)/sca_tile_shift.sdc
 	cp flow/sca_top/func.sdc $(HANDOFF)/sca_top_func.sdc
@@ -203,6 +205,7 @@ SIGNOFF_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 FLOORPLAN_CHECKS = sca_tile
 
 ci:
+	$(MAKE) sca_top_eco-src
 	SIGNOFF_FUNCTION_CHECKS=$(SIGNOFF_FUNCTION_CHECKS) SCA_TOP_EARLY=$(SCA_TOP_EARLY) \
 	  SCA_TOP_EARLY_TARGET=$(SCA_TOP_EARLY_TARGET) FLOORPLAN_CHECKS="$(FLOORPLAN_CHECKS)" scripts/ci.sh
 

@@ -149,11 +149,13 @@ check runs every bench run again on the synthesized and final netlists, and
        than an ``hclk`` period. The register port missed it at some phases of the two
        clocks and reported the lost job as done, with ``ABORTED`` clear.
      - serious
-     - The compute side holds its reset state until the register port acknowledges it,
-       so ``ENGINE_RESET`` is set for at least one ``hclk`` cycle. ``rst_n`` has no
-       minimum width beyond one ``clk`` period.
+     - The compute side stays in reset for three round trips of a toggle that the
+       register port echoes, so ``ENGINE_RESET`` is set for at least one ``hclk`` cycle
+       and a withdrawn START is never taken, whatever the other resets do. ``rst_n`` has
+       no minimum width beyond one ``clk`` period.
      - top bench ``test=compute_reset`` seed 2 (pulses across one and two edges, each at
-       four phases of ``hclk``)
+       four phases of ``hclk``), ``test=pulse_start`` (three resets in quick succession
+       with ``hresetn`` during the second, swept over the phases of both clocks)
    * - 18
      - ``hresetn`` at the ``hclk`` edge after the data phase of START cleared the request
        and the configuration before the compute side had taken them. At some phases of

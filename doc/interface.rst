@@ -481,16 +481,16 @@ Resets
        until a first beat, and results start at a patch boundary. In cycle R + 3
        every ready and valid output is still low. ``wgt_ready`` is high from R + 4,
        and ``act_ready`` stays low until a job runs. No job is taken
-       until the register domain has acknowledged the reset.
-     - The compute side raises its reset request at the end of cycle R + 3. The
-       register port acknowledges it at the third or fourth ``hclk`` edge after that,
-       the compute side takes the acknowledgement at the third or fourth ``clk`` edge
-       after that, and ``ENGINE_RESET`` clears at the second or third ``hclk`` edge after
-       that, at most seven ``hclk`` and five ``clk`` periods after the internal reset
-       ends. A reset that ends while the acknowledgement of an earlier one is still
-       high waits for it to fall first, which adds at most four ``hclk`` and four
-       ``clk`` periods. START is taken again from the cycle in which ``ENGINE_RESET``
-       clears.
+       until three round trips to the register domain have ended.
+     - The compute side starts the first of three round trips of its reset toggle at
+       the end of cycle R + 3. The register port echoes each change at the third or
+       fourth ``hclk`` edge after it, and the compute side starts the next round at the
+       third or fourth ``clk`` edge after the echo, so a round takes at most four
+       ``hclk`` and four ``clk`` periods. The compute side leaves reset at the end of
+       the third round, and ``ENGINE_RESET`` clears at the second or third ``hclk`` edge
+       after that, at most fifteen ``hclk`` and twelve ``clk`` periods after the
+       internal reset ends. The first round can be shorter. START is taken again from
+       the cycle in which ``ENGINE_RESET`` clears.
    * - ``hresetn`` low
      - A job whose START was accepted before ``hresetn`` runs to completion with the
        configuration captured at START, whether or not the compute side had taken it
@@ -512,15 +512,13 @@ After power-up ``rst_n`` has no minimum width. A low pulse that the synchronizer
 catches at a ``clk`` edge gives an internal reset of at least one ``clk`` cycle, with
 every effect in the table, and ``ENGINE_RESET`` is then set for at least one ``hclk``
 cycle, at any ratio of the two clocks. This holds as well for a second reset that
-arrives before the first has cleared ``ENGINE_RESET``, and for a reset that meets a
-START on its way to the compute side (see the cases below). The one exception needs
-three compute resets in quick succession with ``hresetn`` low during the second, and is
-given as a known limitation in the specification (Resets and crossings, Compute reset
-handshake). A pulse shorter than one ``clk`` period may be missed by the synchronizer,
+arrives before the first has cleared ``ENGINE_RESET``, for a reset that meets a START
+on its way to the compute side (see the cases below) and for resets of both domains
+that overlap (top bench ``test=pulse_start``). A pulse shorter than one ``clk`` period may be missed by the synchronizer,
 and then nothing happens in either domain. ``hresetn`` must be low at one rising
 ``hclk`` edge at least. ``hclk`` must run while ``hresetn`` is low, and from a compute
-reset until ``ENGINE_RESET`` has cleared, because the compute side waits for the
-register port's acknowledgement. It may stop at any other time. The register port then reports what happened when ``hclk`` runs
+reset until ``ENGINE_RESET`` has cleared, because the compute side counts the
+register port's echoes. It may stop at any other time. The register port then reports what happened when ``hclk`` runs
 again, and a job whose START it has not yet seen taken stays active on the compute
 side, holding its weight bank, until then.
 
@@ -528,11 +526,11 @@ Power-up
 ~~~~~~~~
 
 Both resets must be low when the clocks start, and both clocks must run while they
-are low. The flip-flops of the start and reset handshakes and the synchronizers between
-the domains have no reset. They power up at any value, so a start request may be high,
-and they settle during the power-up reset. While both resets are low the compute side
-clears its reset request, and the acknowledge follows it. That sets the minimum widths
-below.
+are low. The start request, the register port's echo of the reset toggle and the
+synchronizers between the domains have no reset. They power up at any value, so a
+start request may be high, and they settle during the power-up reset. The internal
+reset clears the compute side's reset toggle, and the echo follows it. That sets the
+minimum widths below.
 
 .. list-table::
    :header-rows: 1
@@ -542,16 +540,14 @@ below.
      - what must happen in that time
    * - ``rst_n``
      - six ``hclk`` periods (15 ns)
-     - The internal reset must reach the register port as ``ENGINE_RESET`` and clear
-       the start request, and the cleared request must reach the compute side before
-       the compute side can take a job. From the start of the clocks that is the fourth
-       ``clk`` edge, four ``hclk`` edges (the synchronizer with one extra edge for a
-       metastable capture, and the request register) and three ``clk`` edges. The
-       compute side can take a job from the fourth ``clk`` edge after ``rst_n`` rises,
-       so ``rst_n`` must be low for four ``hclk`` and four ``clk`` periods, 13.75 ns. The
-       reset request is cleared at the same fourth ``clk`` edge, because ``hresetn`` is
-       low too, and its acknowledge takes the same edges to follow, so it has drained
-       by then as well.
+     - The internal reset must clear the reset toggle, reach the register port as
+       ``ENGINE_RESET`` and clear the start request, and the cleared request must reach
+       the compute side. From the start of the clocks that is the fourth ``clk`` edge,
+       four ``hclk`` edges (the synchronizer with one extra edge for a metastable
+       capture, and the request register) and three ``clk`` edges, 13.75 ns. The echo
+       of the cleared toggle takes the same edges, so the loop is settled when the
+       internal reset ends, and the three rounds after it keep a start request that was
+       high at power-up from being taken.
    * - ``hresetn``
      - six rising ``hclk`` edges
      - The synchronized ``ENGINE_RESET`` and ``ENGINE_ACTIVE`` must have settled by the
@@ -576,7 +572,7 @@ channel and one patch to ``DONE``. It checks that no ready, valid, last, bus res
 or ``irq`` output is unknown in any cycle from the point given above, and fails if the
 job does not complete. Note that Icarus takes an unknown condition of an ``if`` as
 false, so the RTL can settle where a netlist stays unknown; the check's bad input is
-therefore the reset request without its clear, written as the netlist's next-state
+therefore a reset handshake whose loop has no reset, written as the netlist's next-state
 equations (``make own-bad-reset-xcheck-top``).
 
 Where requests meet
@@ -657,8 +653,10 @@ the column is empty no bench test sets up the case.
      - ``test=compute_reset`` seed 2, ``test=pulse_results``
    * - a second ``rst_n`` before ``ENGINE_RESET`` has cleared
      - ``ENGINE_RESET`` stays set, or is set again, for at least one ``hclk`` cycle after
-       the second reset, and no job is taken before it clears.
-     -
+       the second reset, and no job is taken before it clears. This holds with
+       ``hresetn`` low during the second reset as well, and a START withdrawn with
+       ``ABORTED`` never runs.
+     - ``test=pulse_start``
    * - ``ENGINE_RESET`` rising in the data phase of START
      - OKAY, no job starts, ``ABORTED`` is set and ``BUSY`` stays clear. A status read
        in the next data phase returns ``ENGINE_RESET`` and ``ABORTED``. This holds for

@@ -300,94 +300,42 @@ Compute reset handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The register port must see every internal reset of the compute domain, however short,
-at any ratio of the two clocks. A level crossing alone does not do that, because a
-reset of one or two ``clk`` cycles can fall between two ``hclk`` edges. The compute side
-therefore holds its reset state until the register port has acknowledged it:
+at any ratio of the two clocks, and a START that the compute side has not taken must
+be withdrawn. A level crossing alone does not do that, because a reset of one or two
+``clk`` cycles can fall between two ``hclk`` edges. The compute side therefore stays in
+reset until the register port has sampled it, and it measures that with the register
+port's own clock:
 
-* ``engine_alive`` is cleared by the internal reset and set again when
-  ``reset_request`` meets the synchronized ``reset_ack``. The compute side takes no job
-  while ``engine_alive`` is low.
-* ``reset_request`` rises while ``engine_alive`` is low and the internal reset has
-  ended, and falls on the synchronized ``reset_ack``. It is also cleared while the
-  internal reset is active and ``hresetn``, through a synchronizer of the compute
-  side's own, is low, that is while both domains are in reset.
-* The register port loads ``reset_ack`` from its synchronized ``reset_request``, and
-  takes the compute side as in reset (``ENGINE_RESET``) while its synchronized
-  ``engine_alive`` is low.
+* ``reset_request`` is a toggle in the compute domain, and the register port loads
+  ``reset_ack`` from its synchronized copy. One round is a change of the toggle and
+  the change of ``reset_ack`` that answers it.
+* The internal reset clears ``engine_alive``, ``reset_request`` and the round count.
+  From the end of the internal reset, the compute side toggles ``reset_request``
+  whenever the synchronized ``reset_ack`` equals it, and ``engine_alive`` rises at
+  the end of the third round. The compute side takes no job while ``engine_alive`` is
+  low.
+* The register port takes the compute side as in reset (``ENGINE_RESET``) while its
+  synchronized ``engine_alive`` is low, and drops a start request on ``ENGINE_RESET``.
 
-``engine_alive`` is low for at least one ``clk`` cycle before ``reset_request`` rises and
-stays low until the acknowledge has come back, so the ``hclk`` edge that samples the
-request also samples ``engine_alive`` low, and ``ENGINE_RESET`` is set for at least one
-``hclk`` cycle. A second reset during the handshake finds ``engine_alive`` already low
-and keeps it low until the acknowledge, so ``ENGINE_RESET`` covers it as well. Both
-hold, and so do the three details below, except in the case given under Known
-limitation.
+The first round can end on an echo that left the register port before the reset. The
+second round starts after the reset, so its echo leaves the register port only after
+its synchronizer has sampled the compute side after the reset, with ``engine_alive``
+low, in the same ``hclk`` edge as ``engine_alive``'s own synchronizer. ``ENGINE_RESET``
+is therefore set, and a start request dropped, no later than the edge in which that
+echo leaves. The third round's echo leaves at least one ``hclk`` period later, so the
+dropped request reaches the compute side before ``engine_alive`` rises, and a withdrawn
+START is never taken. Nothing in the loop is acknowledged or cleared by the register
+port, so no reset of either domain can end the wait early: a second compute reset
+starts the count again, and ``hresetn`` leaves the loop alone.
 
-Three details keep a withdrawn START from running and the handshake from closing
-early:
+A START whose data phase meets ``ENGINE_RESET`` sets ``ABORTED`` and raises no request.
+Such a request could otherwise reach the compute side after ``engine_alive`` has risen.
 
-* ``reset_ack`` is a flip-flop, loaded in the edge in which the register port drops a
-  start request on ``ENGINE_RESET``. The acknowledge therefore reaches the compute side
-  no earlier than the dropped request, and a withdrawn START is never taken.
-* A START whose data phase meets ``ENGINE_RESET`` sets ``ABORTED`` and raises no
-  request. Such a request could otherwise reach the compute side after the
-  acknowledge.
-* A reset of the compute domain alone does not clear ``reset_request``. A request cut
-  short by a second reset could reach the register port as two pulses, and the second
-  acknowledge could then close a later handshake early. A new request rises only after
-  the reset has ended, so the handshake drains to idle during a long reset.
-
-The handshake flip-flops and the synchronizers have no reset. They settle during the
-power-up reset, whose length is given in the interface description (Kirkstone-SCA
-interface, Power-up). Because ``hresetn`` is low as well, ``reset_request`` is cleared
-at the end of the internal reset's first cycle, and the acknowledge, which only
-follows the request, drains within four ``hclk`` and three ``clk`` edges after that. In
-a four-state simulation the whole loop is therefore known before the internal reset
-ends.
-
-Known limitation
-^^^^^^^^^^^^^^^^
-
-Clearing the request while both domains are in reset can cut a handshake that is
-running, which a reset of one domain alone never does. The cut request then reaches
-the register port as two pulses when all of the following hold:
-
-* A compute reset's handshake is running: ``reset_request`` is high, the register port
-  has sampled it, and its acknowledge has not yet reached the compute side.
-* A second compute reset begins in that time, with the synchronized ``hresetn`` low in
-  a cycle of its internal reset, so the request is cleared.
-* The second internal reset ends, and the request rises again, before the first
-  acknowledge reaches the compute side, and more than one ``hclk`` period after the
-  request first rose, so that the register port can sample it low in between.
-
-The register port then returns two acknowledges. The first closes the second reset's
-handshake. That alone does no harm, because ``engine_alive`` has stayed low throughout
-and ``ENGINE_RESET`` covers both resets. The second acknowledge reaches the compute
-side at most two ``hclk`` and three ``clk`` periods (7.8 ns) after that handshake
-closed. A third compute reset whose internal reset begins after the close and whose
-request rises before that acknowledge arrives (so its internal reset ends within two
-``hclk`` and two ``clk`` periods, 6.9 ns, of the close) has its handshake closed by the
-stale acknowledge before the register port has answered it. If the register port has
-seen ``engine_alive`` high after the second close (``ENGINE_RESET`` cleared), one of two
-faults follows:
-
-* With a third internal reset of one cycle and the acknowledge arriving in the first
-  cycle of its request, ``engine_alive`` is low for only two ``clk`` cycles (1.9 ns),
-  less than an ``hclk`` period, and the register port can miss it. ``ENGINE_RESET`` is
-  then never set for the third reset, and a START whose data phase ends before the
-  third handshake closes is taken after the reset instead of being withdrawn. Its job
-  runs and ends with ``DONE``.
-* Otherwise the register port sees the third reset, and withdraws a START accepted just
-  before ``ENGINE_RESET`` rises, with ``ABORTED``. The compute side, whose handshake
-  has already closed, can take that START before the dropped request reaches it. The
-  job then runs with ``BUSY`` clear, and its results are offered without a completion.
-
-A job that the compute side took before the third reset cannot be lost unreported,
-because it can be taken no earlier than three ``hclk`` and one ``clk`` periods after
-the second close, too late for the stale acknowledge. The case needs three compute
-resets in quick succession with ``hresetn`` low during the second. It cannot arise at
-power-up with the minimum widths, where the request is cleared and the acknowledge has
-drained before the first request rises, nor while ``hresetn`` stays high.
+The start request, ``reset_ack`` and the synchronizers have no reset. They settle
+during the power-up reset, whose length is given in the interface description
+(Kirkstone-SCA interface, Power-up). The internal reset clears ``reset_request``, and
+``reset_ack`` follows it, so in a four-state simulation the loop is known a few cycles
+after the internal reset begins.
 
 The throughput window
 ---------------------

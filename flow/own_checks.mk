@@ -8,10 +8,14 @@ OWN_RUN = scripts/own/run.sh
 OWN_STA = sta -no_splash -exit
 OWN_OPENROAD = openroad -no_init -no_splash -exit
 
-# Utilization can be measured on another database of a level, for example
-# OWN_ODB_sca_tile=build/sca_tile/route/sca_tile.odb.
-final_odb = build/$(1)/final/$(1).odb
-final_netlist = build/$(1)/final/$(1).v
+# The top's checks read the layout of its reset rounds ECO, and its RTL
+# check the ECO's patch on the RTL. Utilization can be measured on another
+# database of a level, for example OWN_ODB_sca_tile=build/sca_tile/route/sca_tile.odb.
+OWN_FINAL_sca_tile ?= build/sca_tile/final
+OWN_FINAL_sca_top ?= build/sca_top_eco/final
+OWN_RTL_PATCH_sca_top ?= eco/sca_top_reset_rounds.patch
+final_odb = $(OWN_FINAL_$(1))/$(1).odb
+final_netlist = $(OWN_FINAL_$(1))/$(1).v
 own_odb = $(or $(OWN_ODB_$(1)),$(call final_odb,$(1)))
 
 .PHONY: own-checks own-flat-timing own-clock-tree own-utilization own-scan-shift own-reset-xcheck own-bad-inputs
@@ -30,11 +34,11 @@ own-flat-timing: own-flat-timing-$(1)-$(2)
 own-clock-tree: own-clock-tree-$(1)-$(2)
 
 own-flat-timing-$(1)-$(2):
-	@LEVEL=$(1) CORNER=$(2) $(OWN_RUN) "flat timing $(1) $(2)" $(OWN)/flat_timing/$(1)_$(2).log sta \
+	@LEVEL=$(1) CORNER=$(2) TOP_FINAL=$(OWN_FINAL_sca_top) $(OWN_RUN) "flat timing $(1) $(2)" $(OWN)/flat_timing/$(1)_$(2).log sta \
 	  $(OWN_STA) scripts/own/flat_timing.tcl
 
 own-clock-tree-$(1)-$(2):
-	@LEVEL=$(1) CORNER=$(2) $(OWN_RUN) "clock tree $(1) $(2)" $(OWN)/clock_tree/$(1)_$(2).log sta \
+	@LEVEL=$(1) CORNER=$(2) TOP_FINAL=$(OWN_FINAL_sca_top) $(OWN_RUN) "clock tree $(1) $(2)" $(OWN)/clock_tree/$(1)_$(2).log sta \
 	  $(OWN_STA) scripts/own/clock_tree.tcl
 endef
 $(foreach level,$(OWN_LEVELS),$(foreach corner,$(OWN_CORNERS),$(eval $(call own_sta_checks,$(level),$(corner)))))
@@ -61,7 +65,7 @@ own-scan-shift-$(1): $(if $(filter sca_top,$(1)),own-scan-shift-sca_tile)
 
 own-reset-xcheck-$(1):
 	@$(OWN_RUN) "reset xcheck $(1) RTL" $(OWN)/reset_xcheck/$(1)_rtl.log iverilog \
-	  scripts/own/reset_xcheck.sh $(1) $(OWN)/reset_xcheck/$(1)_rtl
+	  scripts/own/reset_xcheck.sh $(1) $(OWN)/reset_xcheck/$(1)_rtl $(OWN_RTL_PATCH_$(1))
 
 own-reset-xcheck-$(1)-netlist:
 	@$(OWN_RUN) "reset xcheck $(1) netlist" $(OWN)/reset_xcheck/$(1)_netlist.log iverilog \
@@ -74,7 +78,7 @@ $(foreach level,$(OWN_LEVELS),$(eval $(call own_level_checks,$(level))))
 # The tile's views load in a fresh session with the top's final DEF (the
 # LEF, in openroad) or its final netlist and SPEF (each Liberty, in sta).
 OWN_TILE_VIEWS ?= build/sca_tile/views
-OWN_TOP_FINAL = build/sca_top/final
+OWN_TOP_FINAL = $(OWN_FINAL_sca_top)
 own_views_env = TILE_VIEWS=$(OWN_TILE_VIEWS) TOP_DEF=$(OWN_TOP_FINAL)/sca_top.def \
   TOP_NETLIST=$(OWN_TOP_FINAL)/sca_top.v TOP_SPEF=$(OWN_TOP_FINAL)/sca_top.spef
 .PHONY: own-views own-views-lef own-views-SS own-views-TT own-views-FF own-bad-views

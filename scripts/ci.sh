@@ -39,6 +39,8 @@ floorplan_check_fails() {
     --out build/ci/sca_tile_function
   step sca_top_function signoff run signoff/sca_top.toml --only "$SIGNOFF_FUNCTION_CHECKS" -j 3 \
     --out build/ci/sca_top_function
+  step sca_top_eco_function signoff run signoff/sca_top_eco.toml --only "$SIGNOFF_FUNCTION_CHECKS" -j 3 \
+    --out build/ci/sca_top_eco_function
 ) &
 function_checks=$!
 

@@ -12,7 +12,7 @@ for macro in "$@"; do
 done
 
 platform=$FLOW_HOME/platforms/asap7
-final=build/$level/final
+final=${FINAL_DIR:-build/$level/final}
 tags=()
 for vt in $ASAP7_USE_VT; do
   tags+=("${vt%VT}")

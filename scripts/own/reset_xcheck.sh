@@ -32,7 +32,12 @@ case "$design" in
       rm -rf "$out/rtl"
       mkdir -p "$out/rtl"
       cp "${sources[@]}" "$out/rtl/"
-      patch -s -d "$out/rtl" -p1 <"$design" || fail "$design does not apply"
+      # A patch of the repository (a/rtl/NAME) or of the flat copy (a/NAME)
+      strip=1
+      if grep -q '^--- a/rtl/' "$design"; then
+        strip=2
+      fi
+      patch -s -d "$out/rtl" -p$strip <"$design" || fail "$design does not apply"
       sources=("${sources[@]/#rtl/$out/rtl}")
     fi
     ;;

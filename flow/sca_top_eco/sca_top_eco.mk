@@ -1,0 +1,47 @@
+# RESET ROUNDS ECO OF THE TOP
+# The signed-off top (build/sca_top/final) stays as the flow above builds it.
+# The ECO applies its patches to a copy of the RTL and testbench, synthesizes
+# the copy for equivalence, and edits the top's final database by script.
+ECO = build/sca_top_eco
+ECO_PATCHES = eco/sca_top_reset_rounds.patch eco/sca_top_reset_triple_test.patch
+ECO_FILES = $(call design_files,sca_top_eco)
+
+$(eval $(call content_stamp,$(ECO)/stamps/src,$(call design_files,sca_top) tb/sca_top_tb.sv $(ECO_PATCHES)))
+$(eval $(call content_stamp,$(ECO)/stamps/synth,designs/sca_top_eco.json flow/common/asap7.mk flow/common/synth.tcl \
+  flow/sca_top/config.mk flow/sca_top/func.sdc))
+$(eval $(call content_stamp,$(ECO)/stamps/eco,flow/sca_top_eco/eco.tcl flow/common/eco_setup.tcl $(TOP_COMMON)))
+$(eval $(call content_stamp,$(ECO)/stamps/final,flow/sca_top_eco/final.tcl flow/common/cut_resistance.tcl \
+  flow/common/stream.sh flow/common/platform.tcl))
+$(ECO)/stamps/eco: | $(TOP)/final/sca_top.gds
+$(ECO)/stamps/final: | $(ECO)/eco/sca_top.odb
+
+.PHONY: sca_top_eco-src sca_top_eco-synth sca_top_eco-eco sca_top_eco-final
+sca_top_eco-src: $(ECO)/src/patched
+sca_top_eco-synth: $(ECO)/synth/sca_top.v
+sca_top_eco-eco: $(ECO)/eco/sca_top.odb
+sca_top_eco-final: $(ECO)/final/sca_top.gds
+
+$(ECO)/src/patched: $(ECO)/stamps/src
+	rm -rf $(ECO)/src
+	mkdir -p $(ECO)/src
+	tar -cf - rtl tb | tar -xf - -C $(ECO)/src
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO)/src -p1 <$$patch || exit 1; done
+	touch $@
+
+# The tile is a black box, as in the top's own synthesis.
+$(ECO)/synth/sca_top.v: $(ECO)/src/patched $(ECO)/stamps/synth $(TOP)/stamps/tile_abstract
+	$(TOP_ORFS) WORK_HOME=$(PROJECT_DIR)/$(ECO)/orfs \
+	  VERILOG_FILES="$(addprefix $(PROJECT_DIR)/,$(filter-out %/sca_tile%.sv,$(ECO_FILES)))" clean_synth synth
+	mkdir -p $(@D)
+	cp $(ECO)/orfs/results/asap7/sca_top/base/1_2_yosys.v $@
+
+$(ECO)/eco/sca_top.odb: $(TOP)/final/sca_top.gds $(ECO)/stamps/eco
+	mkdir -p $(ECO)/logs
+	LEVEL=sca_top openroad -no_init -no_splash -exit -log $(ECO)/logs/eco.log flow/sca_top_eco/eco.tcl
+
+$(ECO)/final/sca_top.gds: $(ECO)/eco/sca_top.odb $(ECO)/stamps/final $(TILE)/final/sca_tile.gds
+	mkdir -p $(ECO)/final $(ECO)/logs
+	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(ECO)/logs/final.log flow/sca_top_eco/final.tcl
+	FINAL_DIR=$(ECO)/final GDS_ALLOW_EMPTY="fakeram.*" flow/common/stream.sh sca_top $(TILE)/views/sca_tile.lef \
+	  $(TILE)/final/sca_tile.gds $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef >$(ECO)/logs/stream.log 2>&1
