@@ -18,12 +18,13 @@ final_odb = $(OWN_FINAL_$(1))/$(1).odb
 final_netlist = $(OWN_FINAL_$(1))/$(1).v
 own_odb = $(or $(OWN_ODB_$(1)),$(call final_odb,$(1)))
 
-.PHONY: own-checks own-flat-timing own-clock-tree own-utilization own-scan-shift own-reset-xcheck own-bad-inputs
+.PHONY: own-checks own-flat-timing own-clock-tree own-utilization own-scan-shift own-reset-xcheck own-reset-model \
+  own-bad-inputs
 
 # Every check runs, whatever fails before it.
 own-checks:
 	@$(MAKE) --no-print-directory -k own-flat-timing own-clock-tree own-utilization own-scan-shift own-reset-xcheck \
-	  own-views
+	  own-reset-model own-views
 
 # FLAT TIMING AND CLOCK TREE
 # One session a level and corner. The top links the tile's netlist into all
@@ -74,6 +75,13 @@ own-reset-xcheck-$(1)-netlist:
 endef
 $(foreach level,$(OWN_LEVELS),$(eval $(call own_level_checks,$(level))))
 
+# RESET HANDSHAKE MODEL
+# The compute reset handshake of the reset rounds ECO, in a two-clock model
+# with random clock periods and random resets of both domains.
+own-reset-model:
+	@$(OWN_RUN) "reset handshake model" $(OWN)/reset_model/rounds.log iverilog \
+	  scripts/own/reset_handshake_model.sh $(OWN)/reset_model/rounds 800 ROUNDS=3
+
 # HAND-OFF VIEWS
 # The tile's views load in a fresh session with the top's final DEF (the
 # LEF, in openroad) or its final netlist and SPEF (each Liberty, in sta).
@@ -96,10 +104,10 @@ own-views-%:
 # The reset x check refuses one on the top as well, whose reset handshake only
 # its bench exercises.
 .PHONY: own-bad-flat-timing own-bad-clock-tree own-bad-utilization own-bad-scan-shift own-bad-reset-xcheck \
-  own-bad-reset-xcheck-top
+  own-bad-reset-xcheck-top own-bad-reset-model own-bad-reset-model-two
 own-bad-inputs:
 	@$(MAKE) --no-print-directory -k own-bad-flat-timing own-bad-clock-tree own-bad-utilization own-bad-scan-shift \
-	  own-bad-reset-xcheck own-bad-reset-xcheck-top own-bad-views
+	  own-bad-reset-xcheck own-bad-reset-xcheck-top own-bad-reset-model own-bad-reset-model-two own-bad-views
 
 # The tile's slow Liberty view cut off halfway
 own-bad-views:
@@ -142,3 +150,13 @@ own-bad-reset-xcheck:
 own-bad-reset-xcheck-top:
 	@EXPECT="ahb_resp: unknown" $(OWN_RUN) "bad input of reset xcheck sca_top" $(OWN)/bad/reset_xcheck_top.log iverilog \
 	  scripts/own/reset_xcheck.sh sca_top $(OWN)/bad/reset_xcheck_top tests/cases/own_reset_request_without_clear.patch
+
+# The frozen RTL's handshake, which clears its request while both domains are
+# in reset, and the rounds ECO's with two rounds instead of three
+own-bad-reset-model:
+	@EXPECT="seeds failed" $(OWN_RUN) "bad input of reset handshake model" $(OWN)/bad/reset_model.log iverilog \
+	  scripts/own/reset_handshake_model.sh $(OWN)/bad/reset_model 200
+
+own-bad-reset-model-two:
+	@EXPECT="seeds failed" $(OWN_RUN) "bad input of reset handshake model, two rounds" $(OWN)/bad/reset_model_two.log \
+	  iverilog scripts/own/reset_handshake_model.sh $(OWN)/bad/reset_model_two 200 ROUNDS=2
