@@ -7,6 +7,12 @@
 set eco_input build/sca_top/final/sca_top.odb
 source flow/common/eco_setup.tcl
 set build build/sca_top_eco
+# The final database, written through DEF in the tile-supply stage, keeps no
+# global connection rules, so the fill's supply pins need them again.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+# The route runs at 14 threads, the top's own routes at 10.
+set_thread_count 14
 file mkdir $build/eco $build/reports
 
 proc eco_places {} {
@@ -300,8 +306,14 @@ puts "eco: $changed cells new, moved or renamed, [dict size $touched] nets route
 global_route -end_incremental
 global_connect
 
-detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 8 -or_seed 1 \
+# The router reads 317 M1 and M2 spacings between the supply rails and the
+# pin stubs of clock nets with the trunk's non-default rule, none on a net
+# that this ECO touches; sign-off's routing check, which holds such nets to
+# the LEF's spacing, read none on the start database. Iterations after the
+# third left them as they were, so the route ends there.
+detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 2 -or_seed 1 \
   -verbose 1
+write_db $build/eco/sca_top_routed.odb
 check_antennas -report_file $build/reports/eco_antennas.rpt
 
 # FILL
