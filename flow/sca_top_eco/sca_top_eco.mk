@@ -13,12 +13,15 @@ $(eval $(call content_stamp,$(ECO)/stamps/eco,flow/sca_top_eco/eco.tcl flow/comm
 $(eval $(call content_stamp,$(ECO)/stamps/final,flow/sca_top_eco/final.tcl flow/common/cut_resistance.tcl \
   flow/common/stream.sh flow/common/platform.tcl))
 $(ECO)/stamps/eco: | $(TOP)/final/sca_top.gds
-$(ECO)/stamps/final: | $(ECO)/eco/sca_top.odb
+$(eval $(call content_stamp,$(ECO)/stamps/mend,flow/sca_top_eco/mend.tcl flow/common/eco_setup.tcl $(TOP_COMMON)))
+$(ECO)/stamps/mend: | $(ECO)/eco/sca_top.odb
+$(ECO)/stamps/final: | $(ECO)/mend/sca_top.odb
 
-.PHONY: sca_top_eco-src sca_top_eco-synth sca_top_eco-eco sca_top_eco-final
+.PHONY: sca_top_eco-src sca_top_eco-synth sca_top_eco-eco sca_top_eco-mend sca_top_eco-final
 sca_top_eco-src: $(ECO)/src/patched
 sca_top_eco-synth: $(ECO)/synth/sca_top.v
 sca_top_eco-eco: $(ECO)/eco/sca_top.odb
+sca_top_eco-mend: $(ECO)/mend/sca_top.odb
 sca_top_eco-final: $(ECO)/final/sca_top.gds
 
 $(ECO)/src/patched: $(ECO)/stamps/src
@@ -39,7 +42,11 @@ $(ECO)/eco/sca_top.odb: $(TOP)/final/sca_top.gds $(ECO)/stamps/eco
 	mkdir -p $(ECO)/logs
 	LEVEL=sca_top openroad -no_init -no_splash -exit -log $(ECO)/logs/eco.log flow/sca_top_eco/eco.tcl
 
-$(ECO)/final/sca_top.gds: $(ECO)/eco/sca_top.odb $(ECO)/stamps/final $(TILE)/final/sca_tile.gds
+# The ECO's route left one short on a net that it gave a new load.
+$(ECO)/mend/sca_top.odb: $(ECO)/eco/sca_top.odb $(ECO)/stamps/mend
+	LEVEL=sca_top openroad -no_init -no_splash -exit -log $(ECO)/logs/mend.log flow/sca_top_eco/mend.tcl
+
+$(ECO)/final/sca_top.gds: $(ECO)/mend/sca_top.odb $(ECO)/stamps/final $(TILE)/final/sca_tile.gds
 	mkdir -p $(ECO)/final $(ECO)/logs
 	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(ECO)/logs/final.log flow/sca_top_eco/final.tcl
 	FINAL_DIR=$(ECO)/final GDS_ALLOW_EMPTY="fakeram.*" flow/common/stream.sh sca_top $(TILE)/views/sca_tile.lef \

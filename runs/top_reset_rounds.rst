@@ -1,0 +1,87 @@
+Top: the reset rounds ECO
+=========================
+
+The frozen top (RTL of commit 62be908, layout of the flow of commit 26127d3)
+cleared its reset request while both domains were in reset, so that the loop
+of the reset handshake took a known value in a four-state simulation. With
+``hresetn`` low during a second compute reset, that clear cut a running request
+in two. The register port sampled it high, low and high and returned two
+acknowledges, and the second one could close a third reset's handshake early:
+the register port then missed the third reset, or withdrew a START with
+``ABORTED`` that the compute side, already alive, took and ran.
+
+Cause and fix
+-------------
+
+A reset of either domain that changes a flip-flop of a request-and-acknowledge
+loop can leave an acknowledge in flight that answers the next request. Any
+value forced for the four-state simulation did that somewhere: a clear of the
+request under both resets (the frozen RTL), an acknowledge blocked by
+``hresetn`` with a withdrawal that the compute side confirms (three variants
+tried in a two-clock model, the best of which still failed 3 of 2,000 runs
+under bursts of resets of both domains), or an acknowledge forced by ``hresetn``.
+
+The ECO drops the acknowledge. The compute side's ``reset_request`` is a toggle
+that the register port echoes as ``reset_ack``, as before, and after an
+internal reset the compute side waits for three round trips before
+``engine_alive`` rises. The first round can end on an echo from before the
+reset; the second and third start after it, so the register port has sampled
+``engine_alive`` low and dropped any start request before the last echo
+leaves (specification, Compute reset handshake). The internal reset clears the
+toggle, which gives the loop its known value, and the register side is
+unchanged. ``hresetn`` no longer reaches the compute side, so its synchronizer's
+two flip-flops hold the round count.
+
+The change is ``eco/sca_top_reset_rounds.patch``, applied by make to a copy of
+the RTL (``make sca_top_eco-src``). The bench test is
+``eco/sca_top_reset_triple_test.patch``: ``test=pulse_start`` now ends with 64
+iterations of three compute resets in quick succession, ``hresetn`` low during
+the second, swept over the phases of both clocks.
+
+Checks of the RTL
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - frozen RTL
+     - ECO RTL
+   * - top bench ``test=pulse_start``
+     - BENCH FAIL, iterations 9 and 15
+     - passes; all twelve runs pass (sign-off's bench check, 279 s)
+   * - two-clock model, 200 to 800 seeds (``make own-reset-model``)
+     - 7 of 200 fail
+     - 800 of 800 pass; two rounds fail 5 of 200
+   * - four-state check (``make own-reset-xcheck-sca_top``)
+     - passes
+     - passes on the patched RTL and on the ECO's synthesized netlist
+   * - coverage and mutants (sign-off, ``signoff/sca_top_eco.toml``)
+     - pass
+     - pass: 100% of lines, 99.3% of branches; 26 of 30 and 19 of 20 caught
+
+Layout
+------
+
+``flow/sca_top_eco/eco.tcl`` edits the frozen top's final database. It adds 16
+cells for the new next-state logic, reconnects the four registers of the
+handshake, renames them after the ECO's synthesis and removes the 7 cells that
+only the old logic used. Two mends that sign-off of the frozen top asked for
+ride along:
+
+* The start synchronizer's two flip-flops, 55 um south of the other sinks of
+  ``clknet_4_10_0_clk_top_north_2_tap_out``, get a leaf of their own
+  (``eco_start_sync_leaf``, BUFx4f SLVT), driven from the leaf buffer's input,
+  for the clock slew of 93.5 ps at TT.
+* A repeater (``eco_repeater``, BUFx6f SLVT) halfway along the 168 um wire
+  from ``wire26788`` to ``wire18704``, for the slew of 324.6 ps at SS.
+
+The first run routed for 1 h 28 min and stopped at the supply check with the
+fill's supply pins unconnected: the final database, written through DEF in
+the tile-supply stage, keeps no global connection rules. Its router read 317
+M1 and M2 spacings between supply rails and the pin stubs of clock nets with
+the trunk's non-default rule from its third iteration to its ninth, none on a
+net that the ECO touched. The second run sets the rules again and ends the
+route after its third iteration.
+
+RESULTS
