@@ -1,7 +1,7 @@
 source flow/common/platform.tcl
 source flow/common/cut_resistance.tcl
 set_thread_count 8
-read_db build/sca_top_eco/mend/sca_top.odb
+read_db build/sca_top_eco/names/sca_top.odb
 
 # HAND-OFF
 write_db build/sca_top_eco/final/sca_top.odb

@@ -2,7 +2,8 @@
 # The ECO's route left one short on M3 at 361.33, 328.35 um, between net20447
 # (engine_alive from QN, which the ECO gives a new load) and the clock leaf
 # clknet_1_0__leaf__37748_. net20447 is routed again from new guides, every
-# other wire kept.
+# other wire kept. Its route ended with the same short at the same place, so
+# the clock leaf's wires need routing again as well.
 set eco_input build/sca_top_eco/eco/sca_top.odb
 source flow/common/eco_setup.tcl
 set build build/sca_top_eco

@@ -15,7 +15,9 @@ $(eval $(call content_stamp,$(ECO)/stamps/final,flow/sca_top_eco/final.tcl flow/
 $(ECO)/stamps/eco: | $(TOP)/final/sca_top.gds
 $(eval $(call content_stamp,$(ECO)/stamps/mend,flow/sca_top_eco/mend.tcl flow/common/eco_setup.tcl $(TOP_COMMON)))
 $(ECO)/stamps/mend: | $(ECO)/eco/sca_top.odb
-$(ECO)/stamps/final: | $(ECO)/mend/sca_top.odb
+$(eval $(call content_stamp,$(ECO)/stamps/names,flow/sca_top_eco/names.tcl))
+$(ECO)/stamps/names: | $(ECO)/mend/sca_top.odb
+$(ECO)/stamps/final: | $(ECO)/names/sca_top.odb
 
 .PHONY: sca_top_eco-src sca_top_eco-synth sca_top_eco-eco sca_top_eco-mend sca_top_eco-final
 sca_top_eco-src: $(ECO)/src/patched
@@ -46,7 +48,10 @@ $(ECO)/eco/sca_top.odb: $(TOP)/final/sca_top.gds $(ECO)/stamps/eco
 $(ECO)/mend/sca_top.odb: $(ECO)/eco/sca_top.odb $(ECO)/stamps/mend
 	LEVEL=sca_top openroad -no_init -no_splash -exit -log $(ECO)/logs/mend.log flow/sca_top_eco/mend.tcl
 
-$(ECO)/final/sca_top.gds: $(ECO)/mend/sca_top.odb $(ECO)/stamps/final $(TILE)/final/sca_tile.gds
+$(ECO)/names/sca_top.odb: $(ECO)/mend/sca_top.odb $(ECO)/stamps/names
+	openroad -no_init -no_splash -exit -log $(ECO)/logs/names.log flow/sca_top_eco/names.tcl
+
+$(ECO)/final/sca_top.gds: $(ECO)/names/sca_top.odb $(ECO)/stamps/final $(TILE)/final/sca_tile.gds
 	mkdir -p $(ECO)/final $(ECO)/logs
 	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit -log $(ECO)/logs/final.log flow/sca_top_eco/final.tcl
 	FINAL_DIR=$(ECO)/final GDS_ALLOW_EMPTY="fakeram.*" flow/common/stream.sh sca_top $(TILE)/views/sca_tile.lef \
