@@ -82,6 +82,57 @@ the tile-supply stage, keeps no global connection rules. Its router read 317
 M1 and M2 spacings between supply rails and the pin stubs of clock nets with
 the trunk's non-default rule from its third iteration to its ninth, none on a
 net that the ECO touched. The second run sets the rules again and ends the
-route after its third iteration.
+route after its third iteration (14 threads, 46 min from the start of the
+session to the written database). Its route left one short on M3, between
+``net20447``, to which the ECO gives a load, and the clock leaf
+``clknet_1_0__leaf__37748_``. The mend stage (``flow/sca_top_eco/mend.tcl``)
+routed ``net20447`` again and the short stayed where it was, so the clock
+leaf's wires need routing again as well; that is not done. The written
+netlist did not load at first, since each new net shared its name with the
+cell that drives it; the names stage gives them a suffix.
 
-RESULTS
+Sign-off
+--------
+
+``signoff run signoff/sca_top_eco.toml --record`` on the final layout (flow of
+commit 4fe259e, 44 min)::
+
+    SIGNOFF FAIL sca_top_eco (not signed off): 27 passed; failed: routing, lvs, exceptions
+    fail shorts: 1 shorts: clknet_1_0__leaf__37748_ to net20447 on M3 at 361.341 328.401 um
+    fail paths: 2 of 19 exceptions match no path in any mode: set_max_delay at
+         flow/sca_top/func.sdc:104, set_max_delay at flow/sca_top/shift.sdc:79
+    figures: cells_added=20 cells_removed=9 nets_rerouted=161 setup_slack_ns=0.004899
+             hold_slack_ns=0.000269 clock_slew_ps=49.2 ir_drop_pct=2.12 drc_violations=0
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - frozen top (flow of commit 26127d3)
+     - reset rounds ECO
+   * - electrical, slew at SS
+     - fails, 324.6 ps at ``wire18704/A``
+     - passes
+   * - clocks, clock slew at TT
+     - open, 93.5 ps at five pins
+     - passes, worst 49.2 ps
+   * - slack, setup and hold
+     - +4.9 ps (SS), +6.1 ps (FF)
+     - +4.9 ps (SS), +0.3 ps (FF)
+   * - equivalence, crossings, frozen, DRC, IR drop
+     - pass (no frozen check)
+     - pass
+   * - routing and LVS
+     - pass
+     - fail on the one short
+
+The two ``hresetn`` bounds of the exceptions check belong to the path to the
+compute side's synchronizer, which the ECO removes. The ECO's constraints patch
+(``eco/sca_top_reset_rounds_constraints.patch``) drops them; the exceptions
+check with it is reported in the README.
+
+Own checks on the ECO's final layout: flat setup +18.5 ps (SS) with both loops
+single-cycle and no exception; flat hold -1.1 ps (FF) on the tile-output path
+that missed by 1.0 ps before; skew over both levels 136.3 ps at SS and 107.5 ps
+at FF, insertion 575.8 ps; utilization 53.4% (SLVT 7.6%); scan shift through
+all 36 chains; the four-state check passes on the ECO's RTL and final netlist.

@@ -12,6 +12,8 @@ synth = "build/sca_top_eco/synth/sca_top.v"
 odb = "build/sca_top_eco/final/sca_top.odb"
 gds = "build/sca_top_eco/final/sca_top.gds"
 
+# The modes take the top's constraints with eco/sca_top_reset_rounds_constraints.patch,
+# which drops the bound of hresetn's path to the compute side that the ECO removes.
 # The reset rounds ECO (eco/sca_top_reset_rounds.patch, flow/sca_top_eco/eco.tcl)
 # changes the job control's reset handshake and two nets on the signed-off top.
 # The die, its pins and its ports stay as they were.
@@ -22,11 +24,11 @@ reason = "a functional ECO on the signed-off top: cells are added and removed in
 
 [[mode]]
 name = "func"
-sdc = ["flow/sca_top/func.sdc"]
+sdc = ["build/sca_top_eco/src/flow/sca_top/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/sca_top/shift.sdc"]
+sdc = ["build/sca_top_eco/src/flow/sca_top/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"

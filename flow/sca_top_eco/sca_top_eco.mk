@@ -3,10 +3,12 @@
 # The ECO applies its patches to a copy of the RTL and testbench, synthesizes
 # the copy for equivalence, and edits the top's final database by script.
 ECO = build/sca_top_eco
-ECO_PATCHES = eco/sca_top_reset_rounds.patch eco/sca_top_reset_triple_test.patch
+ECO_PATCHES = eco/sca_top_reset_rounds.patch eco/sca_top_reset_triple_test.patch \
+  eco/sca_top_reset_rounds_constraints.patch
 ECO_FILES = $(call design_files,sca_top_eco)
 
-$(eval $(call content_stamp,$(ECO)/stamps/src,$(call design_files,sca_top) tb/sca_top_tb.sv $(ECO_PATCHES)))
+$(eval $(call content_stamp,$(ECO)/stamps/src,$(call design_files,sca_top) tb/sca_top_tb.sv flow/sca_top/func.sdc \
+  flow/sca_top/shift.sdc $(ECO_PATCHES)))
 $(eval $(call content_stamp,$(ECO)/stamps/synth,designs/sca_top_eco.json flow/common/asap7.mk flow/common/synth.tcl \
   flow/sca_top/config.mk flow/sca_top/func.sdc))
 $(eval $(call content_stamp,$(ECO)/stamps/eco,flow/sca_top_eco/eco.tcl flow/common/eco_setup.tcl $(TOP_COMMON)))
@@ -29,7 +31,7 @@ sca_top_eco-final: $(ECO)/final/sca_top.gds
 $(ECO)/src/patched: $(ECO)/stamps/src
 	rm -rf $(ECO)/src
 	mkdir -p $(ECO)/src
-	tar -cf - rtl tb | tar -xf - -C $(ECO)/src
+	tar -cf - rtl tb flow/sca_top/func.sdc flow/sca_top/shift.sdc | tar -xf - -C $(ECO)/src
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO)/src -p1 <$$patch || exit 1; done
 	touch $@
 
