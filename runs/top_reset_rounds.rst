@@ -128,8 +128,8 @@ commit 4fe259e, 44 min)::
 
 The two ``hresetn`` bounds of the exceptions check belong to the path to the
 compute side's synchronizer, which the ECO removes. The ECO's constraints patch
-(``eco/sca_top_reset_rounds_constraints.patch``) drops them; the exceptions
-check with it is reported in the README.
+(``eco/sca_top_reset_rounds_constraints.patch``) drops them; ``signoff run signoff/sca_top_eco.toml --only exceptions``
+with it passes (3 of 3 items, 17 exceptions, 449 s).
 
 Own checks on the ECO's final layout: flat setup +18.5 ps (SS) with both loops
 single-cycle and no exception; flat hold -1.1 ps (FF) on the tile-output path

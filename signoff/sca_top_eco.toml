@@ -12,8 +12,6 @@ synth = "build/sca_top_eco/synth/sca_top.v"
 odb = "build/sca_top_eco/final/sca_top.odb"
 gds = "build/sca_top_eco/final/sca_top.gds"
 
-# The modes take the top's constraints with eco/sca_top_reset_rounds_constraints.patch,
-# which drops the bound of hresetn's path to the compute side that the ECO removes.
 # The reset rounds ECO (eco/sca_top_reset_rounds.patch, flow/sca_top_eco/eco.tcl)
 # changes the job control's reset handshake and two nets on the signed-off top.
 # The die, its pins and its ports stay as they were.
@@ -22,6 +20,8 @@ start = "build/sca_top/final/sca_top.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a functional ECO on the signed-off top: cells are added and removed in the job control, so only the die, its pins and its ports are held"
 
+# The modes take the top's constraints with eco/sca_top_reset_rounds_constraints.patch,
+# which drops the bound of hresetn's path to the compute side that the ECO removes.
 [[mode]]
 name = "func"
 sdc = ["build/sca_top_eco/src/flow/sca_top/func.sdc"]
