@@ -251,3 +251,9 @@ check's, by the plan's definition. A dash is a figure that the run did not give.
      - -
      - 0 judged (594,320 in the stock rules)
      - 53.4%
+   * - Top: the reset rounds ECO (``top_reset_rounds.rst``)
+     - 13c3d9a to fe96317
+     - the compute side waits for three round trips of a reset toggle instead of
+       an acknowledge that a clear under both resets could split; the ECO on the
+       frozen top's database mends its slew and clock slew; sign-off passes 27
+       checks and fails routing and LVS on one short that the ECO's route left
