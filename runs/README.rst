@@ -163,6 +163,12 @@ stay in the build folder and are not kept.
        none); a mend stage gives a cloned clock gate leaves, repairs hold after
        them and gives the trunk rule a legal M7 width; sign-off passes 27
        checks and fails one pin's slew, with five clock pins open
+   * - Top: the reset rounds ECO (``top_reset_rounds.rst``)
+     - 13c3d9a to fe96317
+     - the compute side waits for three round trips of a reset toggle instead of
+       an acknowledge that a clear under both resets could split; the ECO on the
+       frozen top's database mends its slew and clock slew; sign-off passes 27
+       checks and fails routing and LVS on one short that the ECO's route left
 
 Figures of the level runs
 -------------------------
@@ -251,9 +257,3 @@ check's, by the plan's definition. A dash is a figure that the run did not give.
      - -
      - 0 judged (594,320 in the stock rules)
      - 53.4%
-   * - Top: the reset rounds ECO (``top_reset_rounds.rst``)
-     - 13c3d9a to fe96317
-     - the compute side waits for three round trips of a reset toggle instead of
-       an acknowledge that a clear under both resets could split; the ECO on the
-       frozen top's database mends its slew and clock slew; sign-off passes 27
-       checks and fails routing and LVS on one short that the ECO's route left
