@@ -1,9 +1,10 @@
 # MEND OF THE RESET ROUNDS ECO
 # The ECO's route left one short on M3 at 361.33, 328.35 um, between net20447
 # (engine_alive from QN, which the ECO gives a new load) and the clock leaf
-# clknet_1_0__leaf__37748_. net20447 is routed again from new guides, every
-# other wire kept. Its route ended with the same short at the same place, so
-# the clock leaf's wires need routing again as well.
+# clknet_1_0__leaf__37748_. Routing net20447 alone again from new guides, every
+# other wire kept, ended with the same short at the same place (the router met
+# the clock leaf's M3 jog at x = 361.341 um with net20447's M3 on that track).
+# Both nets are now routed again from new guides, every other wire kept.
 set eco_input build/sca_top_eco/eco/sca_top.odb
 source flow/common/eco_setup.tcl
 set build build/sca_top_eco
@@ -17,7 +18,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-foreach name {net20447} {
+foreach name {net20447 clknet_1_0__leaf__37748_} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "mend: the design has no net $name"
