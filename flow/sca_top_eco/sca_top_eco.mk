@@ -16,16 +16,21 @@ $(eval $(call content_stamp,$(ECO)/stamps/final,flow/sca_top_eco/final.tcl flow/
   flow/common/stream.sh flow/common/platform.tcl))
 $(ECO)/stamps/eco: | $(TOP)/final/sca_top.gds
 $(eval $(call content_stamp,$(ECO)/stamps/mend,flow/sca_top_eco/mend.tcl flow/common/eco_setup.tcl $(TOP_COMMON)))
-$(ECO)/stamps/mend: | $(ECO)/eco/sca_top.odb
+$(ECO)/stamps/mend: | $(ECO)/hold/sca_top.odb
 $(eval $(call content_stamp,$(ECO)/stamps/names,flow/sca_top_eco/names.tcl))
 $(ECO)/stamps/names: | $(ECO)/mend/sca_top.odb
+$(eval $(call content_stamp,$(ECO)/stamps/hold,flow/sca_top_eco/hold.tcl flow/sca_top_eco/hold_endpoints.txt \
+  flow/common/eco_setup.tcl $(TOP_COMMON)))
+$(ECO)/stamps/hold: | $(ECO)/eco/sca_top.odb
 $(ECO)/stamps/final: | $(ECO)/names/sca_top.odb
 
-.PHONY: sca_top_eco-src sca_top_eco-synth sca_top_eco-eco sca_top_eco-mend sca_top_eco-final
+.PHONY: sca_top_eco-src sca_top_eco-synth sca_top_eco-eco sca_top_eco-mend sca_top_eco-hold sca_top_eco-final \
+  sca_top_eco-hold-endpoints
 sca_top_eco-src: $(ECO)/src/patched
 sca_top_eco-synth: $(ECO)/synth/sca_top.v
 sca_top_eco-eco: $(ECO)/eco/sca_top.odb
 sca_top_eco-mend: $(ECO)/mend/sca_top.odb
+sca_top_eco-hold: $(ECO)/hold/sca_top.odb
 sca_top_eco-final: $(ECO)/final/sca_top.gds
 
 $(ECO)/src/patched: $(ECO)/stamps/src
@@ -46,12 +51,24 @@ $(ECO)/eco/sca_top.odb: $(TOP)/final/sca_top.gds $(ECO)/stamps/eco
 	mkdir -p $(ECO)/logs
 	LEVEL=sca_top openroad -no_init -no_splash -exit -log $(ECO)/logs/eco.log flow/sca_top_eco/eco.tcl
 
-# The ECO's route left one short on a net that it gave a new load.
-$(ECO)/mend/sca_top.odb: $(ECO)/eco/sca_top.odb $(ECO)/stamps/mend
+# The ECO's route left one short on a net that it gave a new load; the mend
+# routes that net, a clock leaf and the hold stage's nets.
+$(ECO)/mend/sca_top.odb: $(ECO)/hold/sca_top.odb $(ECO)/stamps/mend
 	LEVEL=sca_top openroad -no_init -no_splash -exit -log $(ECO)/logs/mend.log flow/sca_top_eco/mend.tcl
 
 $(ECO)/names/sca_top.odb: $(ECO)/mend/sca_top.odb $(ECO)/stamps/names
 	openroad -no_init -no_splash -exit -log $(ECO)/logs/names.log flow/sca_top_eco/names.tcl
+
+# Buffers in front of the top registers that flat timing at FF reads under
+# 5 ps of hold. The list is generated on the final layout before this stage
+# (HOLD_FROM, the final folder of a build without the hold stage's buffers).
+$(ECO)/hold/sca_top.odb: $(ECO)/eco/sca_top.odb $(ECO)/stamps/hold
+	LEVEL=sca_top openroad -no_init -no_splash -exit -log $(ECO)/logs/hold.log flow/sca_top_eco/hold.tcl
+
+HOLD_FROM ?= $(ECO)/final
+sca_top_eco-hold-endpoints:
+	LEVEL=sca_top CORNER=FF TOP_FINAL=$(HOLD_FROM) SDC=$(ECO)/src/flow/sca_top/func.sdc HOLD_TARGET=5 \
+	  sta -no_splash -exit flow/sca_top_eco/hold_endpoints.tcl
 
 $(ECO)/final/sca_top.gds: $(ECO)/names/sca_top.odb $(ECO)/stamps/final $(TILE)/final/sca_tile.gds
 	mkdir -p $(ECO)/final $(ECO)/logs
