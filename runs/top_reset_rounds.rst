@@ -136,3 +136,45 @@ single-cycle and no exception; flat hold -1.1 ps (FF) on the tile-output path
 that missed by 1.0 ps before; skew over both levels 136.3 ps at SS and 107.5 ps
 at FF, insertion 575.8 ps; utilization 53.4% (SLVT 7.6%); scan shift through
 all 36 chains; the four-state check passes on the ECO's RTL and final netlist.
+
+The short, a clock leaf left open, and flat hold
+------------------------------------------------
+
+Routed again together with ``net20447`` (flow of commit e6d95c0), the clock
+leaf ``clknet_1_0__leaf__37748_`` came out with no wires at all: the final
+database had kept no guides for it, the incremental global route gives none to
+a net that only loses its wires, and the detailed router routes only guided
+nets and reports no open. ``signoff run signoff/sca_top_eco.toml --record`` on
+that layout, stopped by hand after 32 minutes with DRC, routing and mutants
+unfinished, had passed 22 checks (slack, clocks, electrical and exceptions among
+them) and failed LVS (the short gone, the leaf open from
+``u_ahb_regs.quant[43]$_DFF_P_/CLK``) and parasitics (the leaf without a
+network). ``net20447``'s own
+guides, kept from the ECO's global route, ran its M3 through one column of
+gcells 0.57 um wide that holds the clock leaf's M3 jog at x = 361.341 um, which
+is why routing it again alone met the jog again.
+
+The stages now run eco, hold, mend, reroute, names and final:
+
+* The hold stage (``flow/sca_top_eco/hold.tcl``) puts a BUFx2 (RVT) in front
+  of each top register data pin listed in ``flow/sca_top_eco/hold_endpoints.txt``,
+  which ``flow/sca_top_eco/hold_endpoints.tcl`` writes from flat timing at FF
+  (the tile's netlist and SPEF in all eight instances): 39 pins under 5 ps, 38
+  of them in ``u_drain.accumulator`` fed straight from a tile's drain output,
+  and ``g_tile[0].tile_wload[29]``. The list came from the final layout of the
+  flow of commit e6d95c0, before the stage existed. Only the new buffers move
+  (at most 0.8 um); on the tile's views with placement wires the edited paths
+  then read +12.6 ps of hold at FF and over 614 ps of setup at SS.
+* The mend stage (``flow/sca_top_eco/mend.tcl``) takes the wires and guides off
+  ``net20447`` and the clock leaf, and gives every signal net without wires (these
+  two and the 78 that the hold stage cut) one guide a layer, M1 to M7, over its
+  pins' box grown by one gcell; it stops if any other net lacks wires, or any
+  net is left without wires after the route. A first version guided M1 to M4
+  only; the tiles' pins are on M5, and its first iteration ended with 738
+  violations, shorts on M2 to M7 among them; it was stopped. With M1 to M7 the
+  route went from 438 violations after the first iteration to 320 after the
+  third (63 min at 14 threads): the 317 rail-to-stub spacings of before and
+  three M2 shorts between hold-stage nets and their neighbours.
+* The reroute stage (``flow/sca_top_eco/reroute.tcl``) reads the shorts from the
+  mend's DRC report and routes again, from a new guide, the net of each that the
+  ECO's stages made (``eco_hold_15_d``, ``eco_hold_24_d``, ``eco_hold_30_d``).

@@ -2,7 +2,7 @@
 # The ECO named each new net after the cell that drives it (eco_match drives
 # the net eco_match), and a Verilog netlist can't hold a net and an instance of
 # one name in one module. The nets take a suffix.
-read_db build/sca_top_eco/mend/sca_top.odb
+read_db build/sca_top_eco/reroute/sca_top.odb
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

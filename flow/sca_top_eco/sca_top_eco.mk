@@ -18,19 +18,22 @@ $(ECO)/stamps/eco: | $(TOP)/final/sca_top.gds
 $(eval $(call content_stamp,$(ECO)/stamps/mend,flow/sca_top_eco/mend.tcl flow/common/eco_setup.tcl $(TOP_COMMON)))
 $(ECO)/stamps/mend: | $(ECO)/hold/sca_top.odb
 $(eval $(call content_stamp,$(ECO)/stamps/names,flow/sca_top_eco/names.tcl))
-$(ECO)/stamps/names: | $(ECO)/mend/sca_top.odb
+$(eval $(call content_stamp,$(ECO)/stamps/reroute,flow/sca_top_eco/reroute.tcl flow/common/eco_setup.tcl $(TOP_COMMON)))
+$(ECO)/stamps/reroute: | $(ECO)/mend/sca_top.odb
+$(ECO)/stamps/names: | $(ECO)/reroute/sca_top.odb
 $(eval $(call content_stamp,$(ECO)/stamps/hold,flow/sca_top_eco/hold.tcl flow/sca_top_eco/hold_endpoints.txt \
   flow/common/eco_setup.tcl $(TOP_COMMON)))
 $(ECO)/stamps/hold: | $(ECO)/eco/sca_top.odb
 $(ECO)/stamps/final: | $(ECO)/names/sca_top.odb
 
-.PHONY: sca_top_eco-src sca_top_eco-synth sca_top_eco-eco sca_top_eco-mend sca_top_eco-hold sca_top_eco-final \
+.PHONY: sca_top_eco-src sca_top_eco-synth sca_top_eco-eco sca_top_eco-mend sca_top_eco-reroute sca_top_eco-hold sca_top_eco-final \
   sca_top_eco-hold-endpoints
 sca_top_eco-src: $(ECO)/src/patched
 sca_top_eco-synth: $(ECO)/synth/sca_top.v
 sca_top_eco-eco: $(ECO)/eco/sca_top.odb
 sca_top_eco-mend: $(ECO)/mend/sca_top.odb
 sca_top_eco-hold: $(ECO)/hold/sca_top.odb
+sca_top_eco-reroute: $(ECO)/reroute/sca_top.odb
 sca_top_eco-final: $(ECO)/final/sca_top.gds
 
 $(ECO)/src/patched: $(ECO)/stamps/src
@@ -56,7 +59,12 @@ $(ECO)/eco/sca_top.odb: $(TOP)/final/sca_top.gds $(ECO)/stamps/eco
 $(ECO)/mend/sca_top.odb: $(ECO)/hold/sca_top.odb $(ECO)/stamps/mend
 	LEVEL=sca_top openroad -no_init -no_splash -exit -log $(ECO)/logs/mend.log flow/sca_top_eco/mend.tcl
 
-$(ECO)/names/sca_top.odb: $(ECO)/mend/sca_top.odb $(ECO)/stamps/names
+# The mend's route may leave a few shorts on the nets that it routed; they
+# are routed again.
+$(ECO)/reroute/sca_top.odb: $(ECO)/mend/sca_top.odb $(ECO)/stamps/reroute
+	LEVEL=sca_top openroad -no_init -no_splash -exit -log $(ECO)/logs/reroute.log flow/sca_top_eco/reroute.tcl
+
+$(ECO)/names/sca_top.odb: $(ECO)/reroute/sca_top.odb $(ECO)/stamps/names
 	openroad -no_init -no_splash -exit -log $(ECO)/logs/names.log flow/sca_top_eco/names.tcl
 
 # Buffers in front of the top registers that flat timing at FF reads under
