@@ -178,3 +178,27 @@ The stages now run eco, hold, mend, reroute, names and final:
 * The reroute stage (``flow/sca_top_eco/reroute.tcl``) reads the shorts from the
   mend's DRC report and routes again, from a new guide, the net of each that the
   ECO's stages made (``eco_hold_15_d``, ``eco_hold_24_d``, ``eco_hold_30_d``).
+  The reroute (54 min at 14 threads) ended with 327 router violations: one M2
+  short (``eco_hold_15_d`` to ``net12328``) and new end-of-line and spacing
+  marks between ``eco_hold_24_d`` and ``net15984`` and at ``eco_hold_30_d``;
+  the neighbours kept their wires, so the hold nets had little room.
+
+Own checks on the final layout of the flow of commit b92735b: flat setup
++18.5 ps (SS) with both loops single-cycle and no exception; flat hold +4.8 ps
+(FF), from -1.1 ps before the hold stage; skew over both levels 136.3 ps at SS
+and 107.5 ps at FF (open, as before), insertion 575.8 ps; utilization 53.4%
+(SLVT 7.5%); scan shift through the tile's four chains and the top's 36; the
+four-state check passes on the final netlist.
+
+Sign-off of the flow of commit b92735b
+--------------------------------------
+
+``signoff run signoff/sca_top_eco.toml --record -j 11`` on the final layout:
+lock, design, size, structure, frozen, parasitics, electrical, slack (36 of
+36), corners, equivalence, bench, crossings, placement, grid, constrained,
+clocks, exceptions, sdc, coverage, power, gatesim, macros, IR drop and mutants
+pass. LVS fails on one short (``eco_hold_15_d`` to ``net12328``); routing fails
+on that short and on two M2 spacings and seven end-of-line marks at
+``eco_hold_24_d`` (to ``net15984``) and ``eco_hold_30_d`` (to ``net19404``). The
+next step is to route the neighbour of each mark again with the hold net, or to
+move the three buffers, in the reroute stage.
