@@ -31,18 +31,18 @@ sca_top,timed_endpoints,37800
 sca_top,wire_length_um,1.05064e+06
 sca_top_eco,bench_accumulations_per_cycle,102.18
 sca_top_eco,bench_lanes,16
-sca_top_eco,cell_area_um2,8381.28
+sca_top_eco,cell_area_um2,8384.13
 sca_top_eco,core_area_um2,264855
 sca_top_eco,die_area_um2,267219
 sca_top_eco,excepted_endpoints,888
-sca_top_eco,exceptions,19
-sca_top_eco,hold_slack_ns,0.000269
-sca_top_eco,max_delays_ns,8.814
+sca_top_eco,exceptions,17
+sca_top_eco,hold_slack_ns,0.006086
+sca_top_eco,max_delays_ns,0.938
 sca_top_eco,outline_area,267219
 sca_top_eco,period_ns,0.938
-sca_top_eco,power_mw,178.971
+sca_top_eco,power_mw,178.973
 sca_top_eco,setup_slack_ns,0.004899
 sca_top_eco,synth_cells,43074
 sca_top_eco,throughput_share,0.798281
 sca_top_eco,timed_endpoints,37800
-sca_top_eco,wire_length_um,1.051e+06
+sca_top_eco,wire_length_um,1.05102e+06
