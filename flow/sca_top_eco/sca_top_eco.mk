@@ -15,10 +15,10 @@ $(eval $(call content_stamp,$(ECO)/stamps/eco,flow/sca_top_eco/eco.tcl flow/comm
 $(eval $(call content_stamp,$(ECO)/stamps/final,flow/sca_top_eco/final.tcl flow/common/cut_resistance.tcl \
   flow/common/stream.sh flow/common/platform.tcl))
 $(ECO)/stamps/eco: | $(TOP)/final/sca_top.gds
-$(eval $(call content_stamp,$(ECO)/stamps/mend,flow/sca_top_eco/mend.tcl flow/common/eco_setup.tcl $(TOP_COMMON)))
+$(eval $(call content_stamp,$(ECO)/stamps/mend,flow/sca_top_eco/mend.tcl flow/sca_top_eco/markers.tcl flow/common/eco_setup.tcl $(TOP_COMMON)))
 $(ECO)/stamps/mend: | $(ECO)/hold/sca_top.odb
 $(eval $(call content_stamp,$(ECO)/stamps/names,flow/sca_top_eco/names.tcl))
-$(eval $(call content_stamp,$(ECO)/stamps/reroute,flow/sca_top_eco/reroute.tcl flow/common/eco_setup.tcl $(TOP_COMMON)))
+$(eval $(call content_stamp,$(ECO)/stamps/reroute,flow/sca_top_eco/reroute.tcl flow/sca_top_eco/markers.tcl flow/common/eco_setup.tcl $(TOP_COMMON)))
 $(ECO)/stamps/reroute: | $(ECO)/mend/sca_top.odb
 $(ECO)/stamps/names: | $(ECO)/reroute/sca_top.odb
 $(eval $(call content_stamp,$(ECO)/stamps/hold,flow/sca_top_eco/hold.tcl flow/sca_top_eco/hold_endpoints.txt \
@@ -54,13 +54,13 @@ $(ECO)/eco/sca_top.odb: $(TOP)/final/sca_top.gds $(ECO)/stamps/eco
 	mkdir -p $(ECO)/logs
 	LEVEL=sca_top openroad -no_init -no_splash -exit -log $(ECO)/logs/eco.log flow/sca_top_eco/eco.tcl
 
-# The ECO's route left one short on a net that it gave a new load; the mend
-# routes that net, a clock leaf and the hold stage's nets.
+# The mend routes the nets in the ECO route's violations, with their
+# neighbours, and the hold stage's nets.
 $(ECO)/mend/sca_top.odb: $(ECO)/hold/sca_top.odb $(ECO)/stamps/mend
 	LEVEL=sca_top openroad -no_init -no_splash -exit -log $(ECO)/logs/mend.log flow/sca_top_eco/mend.tcl
 
-# The mend's route may leave a few shorts on the nets that it routed; they
-# are routed again.
+# The mend's route may leave a few violations on the nets that it routed;
+# they are routed again with their neighbours.
 $(ECO)/reroute/sca_top.odb: $(ECO)/mend/sca_top.odb $(ECO)/stamps/reroute
 	LEVEL=sca_top openroad -no_init -no_splash -exit -log $(ECO)/logs/reroute.log flow/sca_top_eco/reroute.tcl
 
