@@ -46,7 +46,7 @@ $(ECO)/src/patched: $(ECO)/stamps/src
 # The tile is a black box, as in the top's own synthesis.
 $(ECO)/synth/sca_top.v: $(ECO)/src/patched $(ECO)/stamps/synth $(TOP)/stamps/tile_abstract
 	$(TOP_ORFS) WORK_HOME=$(PROJECT_DIR)/$(ECO)/orfs \
-	  VERILOG_FILES="$(addprefix $(PROJECT_DIR)/,$(filter-out %/sca_tile%.sv,$(ECO_FILES)))" clean_synth synth
+	  VERILOG_FILES="$(addprefix $(PROJECT_DIR)/,$(filter-out $(ECO)/src/rtl/sca_tile%.sv,$(ECO_FILES)))" clean_synth synth
 	mkdir -p $(@D)
 	cp $(ECO)/orfs/results/asap7/sca_top/base/1_2_yosys.v $@
 
