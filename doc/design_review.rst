@@ -149,10 +149,12 @@ check runs every bench run again on the synthesized and final netlists, and
        than an ``hclk`` period. The register port missed it at some phases of the two
        clocks and reported the lost job as done, with ``ABORTED`` clear.
      - serious
-     - The compute side stays in reset for three round trips of a toggle that the
+     - The compute side stays in reset for six round trips of a toggle that the
        register port echoes, so ``ENGINE_RESET`` is set for at least one ``hclk`` cycle
-       and a withdrawn START is never taken, whatever the other resets do. ``rst_n`` has
-       no minimum width beyond one ``clk`` period.
+       and a withdrawn START is never taken, whatever the other resets do. Rounds can
+       end on echoes from before a reset, and six is the fewest count for which a
+       search of every state of a model of the handshake finds no violation.
+       ``rst_n`` has no minimum width beyond one ``clk`` period.
      - top bench ``test=compute_reset`` seed 2 (pulses across one and two edges, each at
        four phases of ``hclk``), ``test=pulse_start`` (three resets in quick succession
        with ``hresetn`` during the second, swept over the phases of both clocks)

@@ -481,16 +481,20 @@ Resets
        until a first beat, and results start at a patch boundary. In cycle R + 3
        every ready and valid output is still low. ``wgt_ready`` is high from R + 4,
        and ``act_ready`` stays low until a job runs. No job is taken
-       until three round trips to the register domain have ended.
-     - The compute side starts the first of three round trips of its reset toggle at
-       the end of cycle R + 3. The register port echoes each change at the third or
-       fourth ``hclk`` edge after it, and the compute side starts the next round at the
+       until six round trips to the register domain have ended.
+     - The compute side compares its cleared reset toggle with the register port's
+       echo from the end of cycle R + 3 and ends a round whenever the two are equal.
+       The register port echoes each change of the toggle at the third or fourth
+       ``hclk`` edge after it, and the compute side starts the next round at the
        third or fourth ``clk`` edge after the echo, so a round takes at most four
        ``hclk`` and four ``clk`` periods. The compute side leaves reset at the end of
-       the third round, and ``ENGINE_RESET`` clears at the second or third ``hclk`` edge
-       after that, at most fifteen ``hclk`` and twelve ``clk`` periods after the
-       internal reset ends. The first round can be shorter. START is taken again from
-       the cycle in which ``ENGINE_RESET`` clears.
+       the sixth round, and ``ENGINE_RESET`` clears at the second or third ``hclk``
+       edge after that, at most 27 ``hclk`` and 25 ``clk`` periods after the internal
+       reset ends. A round that ends on an echo of a change made before the reset is
+       shorter, so ``ENGINE_RESET`` can clear sooner, but never before the register
+       port has dropped its start request on ``ENGINE_RESET`` and the dropped request
+       has reached the compute side. START is taken again from the cycle in which
+       ``ENGINE_RESET`` clears.
    * - ``hresetn`` low
      - A job whose START was accepted before ``hresetn`` runs to completion with the
        configuration captured at START, whether or not the compute side had taken it
@@ -546,7 +550,7 @@ minimum widths below.
        four ``hclk`` edges (the synchronizer with one extra edge for a metastable
        capture, and the request register) and three ``clk`` edges, 13.75 ns. The echo
        of the cleared toggle takes the same edges, so the loop is settled when the
-       internal reset ends, and the three rounds after it keep a start request that was
+       internal reset ends, and the six rounds after it keep a start request that was
        high at power-up from being taken.
    * - ``hresetn``
      - six rising ``hclk`` edges
@@ -654,8 +658,9 @@ the column is empty no bench test sets up the case.
    * - a second ``rst_n`` before ``ENGINE_RESET`` has cleared
      - ``ENGINE_RESET`` stays set, or is set again, for at least one ``hclk`` cycle after
        the second reset, and no job is taken before it clears. This holds with
-       ``hresetn`` low during the second reset as well, and a START withdrawn with
-       ``ABORTED`` never runs.
+       ``hresetn`` low during the second reset as well, for any number of resets in a
+       row, and for a reset that comes a few cycles after ``ENGINE_RESET`` has cleared
+       from the one before. A START withdrawn with ``ABORTED`` never runs.
      - ``test=pulse_start``
    * - ``ENGINE_RESET`` rising in the data phase of START
      - OKAY, no job starts, ``ABORTED`` is set and ``BUSY`` stays clear. A status read

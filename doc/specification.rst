@@ -309,24 +309,33 @@ port's own clock:
 * ``reset_request`` is a toggle in the compute domain, and the register port loads
   ``reset_ack`` from its synchronized copy. One round is a change of the toggle and
   the change of ``reset_ack`` that answers it.
-* The internal reset clears ``engine_alive``, ``reset_request`` and the round count.
+* The internal reset clears ``engine_alive``, ``reset_request`` and the pair count.
   From the end of the internal reset, the compute side toggles ``reset_request``
   whenever the synchronized ``reset_ack`` equals it, and ``engine_alive`` rises at
-  the end of the third round. The compute side takes no job while ``engine_alive`` is
-  low.
+  the end of the sixth round. The toggle counts the rounds of a pair and a two-bit
+  count the pairs. The compute side takes no job while ``engine_alive`` is low.
 * The register port takes the compute side as in reset (``ENGINE_RESET``) while its
   synchronized ``engine_alive`` is low, and drops a start request on ``ENGINE_RESET``.
 
-The first round can end on an echo that left the register port before the reset. The
-second round starts after the reset, so its echo leaves the register port only after
-its synchronizer has sampled the compute side after the reset, with ``engine_alive``
-low, in the same ``hclk`` edge as ``engine_alive``'s own synchronizer. ``ENGINE_RESET``
-is therefore set, and a start request dropped, no later than the edge in which that
-echo leaves. The third round's echo leaves at least one ``hclk`` period later, so the
-dropped request reaches the compute side before ``engine_alive`` rises, and a withdrawn
-START is never taken. Nothing in the loop is acknowledged or cleared by the register
-port, so no reset of either domain can end the wait early: a second compute reset
-starts the count again, and ``hresetn`` leaves the loop alone.
+A round ends whenever the echo equals the toggle, so a round can end on an echo
+that left the register port before the reset. The internal reset clears the toggle,
+and that clear can add a change to the ones still on their way through the two
+synchronizers and ``reset_ack``. After resets that follow each other closely, the
+first rounds after the last reset can therefore end on echoes of changes made before
+it.
+
+The number of rounds comes from a search of every state of a model of this
+handshake (``make own-reset-states``). The model has both sides' registers, the six
+crossings with a first stage that may take the old value of an input that changed
+at the source's latest edge, every order of the two clocks' edges and a reset of
+either domain at any edge. In every state it reaches, ``engine_alive`` rises only
+when the compute side's synchronized start request was launched after the register
+port had sampled ``engine_alive`` low since the latest reset, which is the edge in
+which it drops the request. With five rounds or fewer the search finds a violation,
+and with six none in 50,030 states. ``ENGINE_RESET`` is therefore set for at least one
+``hclk`` cycle after every internal reset, and a START that the register port
+withdraws is never taken. Nothing in the loop is acknowledged or cleared by the
+register port, and ``hresetn`` leaves it alone.
 
 A START whose data phase meets ``ENGINE_RESET`` sets ``ABORTED`` and raises no request.
 Such a request could otherwise reach the compute side after ``engine_alive`` has risen.

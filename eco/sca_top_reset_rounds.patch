@@ -8,7 +8,7 @@
    input  logic              start_request,      // hclk flop
    input  logic              reset_ack,          // hclk flop
    input  logic [4:0]        config_channels,    // held still while start_request is high
-@@ -35,35 +34,37 @@
+@@ -35,35 +34,39 @@
    // REQUEST CROSSING
    logic request_sync;
    logic reset_ack_sync;
@@ -38,15 +38,16 @@
 -    else if (reset_request && reset_ack_sync)
 -      engine_alive <= 1'b1;
 -  end
-+  // After an internal reset, engine_alive stays low for three round trips of
-+  // the reset_request toggle, which the register port echoes as reset_ack. The
-+  // first round may end on an echo from before the reset, but every later one
-+  // ends only after the register port has sampled the compute side since the
-+  // reset. It has then seen engine_alive low and dropped any start request
-+  // before the last round ends, at any ratio of the clocks. Nothing is
-+  // acknowledged, so no reset of either domain can end the wait early, and the
-+  // internal reset clears the toggle, which gives the loop a known value.
-+  logic [1:0] reset_rounds;
++  // After an internal reset, engine_alive stays low for six round trips of the
++  // reset_request toggle, which the register port echoes as reset_ack. The
++  // internal reset clears the toggle, which gives the loop a known value, but
++  // the clear can add a change to those still on their way, so the first rounds
++  // after a reset that follows others closely can end on echoes from before it.
++  // Six rounds are the fewest after which the register port has always sampled
++  // engine_alive low since the reset and the start request that it dropped then
++  // has reached this side, at any ratio of the clocks. The toggle, which the
++  // reset clears, counts the rounds of each pair.
++  logic [1:0] reset_pairs;
  
    always_ff @(posedge clk) begin
 -    if (reset_ack_sync || (!rst_n && !hresetn_sync))
@@ -55,13 +56,14 @@
        reset_request <= 1'b0;
 -    else if (!engine_alive && rst_n)
 -      reset_request <= 1'b1;
-+      reset_rounds <= '0;
++      reset_pairs <= '0;
 +    end else if (!engine_alive && reset_ack_sync == reset_request) begin
-+      if (reset_rounds == 2'd2)
++      if (reset_pairs == 2'd2 && reset_request)
 +        engine_alive <= 1'b1;
 +      else begin
 +        reset_request <= !reset_request;
-+        reset_rounds <= reset_rounds + 2'd1;
++        if (reset_request)
++          reset_pairs <= reset_pairs + 2'd1;
 +      end
 +    end
    end

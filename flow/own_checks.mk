@@ -24,7 +24,7 @@ own_odb = $(or $(OWN_ODB_$(1)),$(call final_odb,$(1)))
 # Every check runs, whatever fails before it.
 own-checks:
 	@$(MAKE) --no-print-directory -k own-flat-timing own-clock-tree own-utilization own-scan-shift own-reset-xcheck \
-	  own-reset-model own-views
+	  own-reset-model own-reset-states own-views
 
 # FLAT TIMING AND CLOCK TREE
 # One session a level and corner. The top links the tile's netlist into all
@@ -80,7 +80,13 @@ $(foreach level,$(OWN_LEVELS),$(eval $(call own_level_checks,$(level))))
 # with random clock periods and random resets of both domains.
 own-reset-model:
 	@$(OWN_RUN) "reset handshake model" $(OWN)/reset_model/rounds.log iverilog \
-	  scripts/own/reset_handshake_model.sh $(OWN)/reset_model/rounds 800 ROUNDS=3
+	  scripts/own/reset_handshake_model.sh $(OWN)/reset_model/rounds 800 ROUNDS=6
+
+# Every order of the two clocks' edges, metastable capture and reset of either
+# domain, from a hand-written model of the same handshake.
+own-reset-states:
+	@$(OWN_RUN) "reset handshake states" $(OWN)/reset_model/states.log python3 \
+	  python3 scripts/own/reset_handshake_states.py 6
 
 # HAND-OFF VIEWS
 # The tile's views load in a fresh session with the top's final DEF (the
@@ -104,10 +110,10 @@ own-views-%:
 # The reset x check refuses one on the top as well, whose reset handshake only
 # its bench exercises.
 .PHONY: own-bad-flat-timing own-bad-clock-tree own-bad-utilization own-bad-scan-shift own-bad-reset-xcheck \
-  own-bad-reset-xcheck-top own-bad-reset-model own-bad-reset-model-two
+  own-bad-reset-xcheck-top own-bad-reset-model own-bad-reset-model-two own-bad-reset-states
 own-bad-inputs:
 	@$(MAKE) --no-print-directory -k own-bad-flat-timing own-bad-clock-tree own-bad-utilization own-bad-scan-shift \
-	  own-bad-reset-xcheck own-bad-reset-xcheck-top own-bad-reset-model own-bad-reset-model-two own-bad-views
+	  own-bad-reset-xcheck own-bad-reset-xcheck-top own-bad-reset-model own-bad-reset-model-two own-bad-reset-states own-bad-views
 
 # The tile's slow Liberty view cut off halfway
 own-bad-views:
@@ -156,6 +162,11 @@ own-bad-reset-xcheck-top:
 own-bad-reset-model:
 	@EXPECT="seeds failed" $(OWN_RUN) "bad input of reset handshake model" $(OWN)/bad/reset_model.log iverilog \
 	  scripts/own/reset_handshake_model.sh $(OWN)/bad/reset_model 200
+
+# The three rounds of the handshake before its rounds were counted to six
+own-bad-reset-states:
+	@EXPECT="3 rounds: engine_alive rises" $(OWN_RUN) "bad input of reset handshake states" $(OWN)/bad/reset_states.log \
+	  python3 python3 scripts/own/reset_handshake_states.py 3
 
 own-bad-reset-model-two:
 	@EXPECT="seeds failed" $(OWN_RUN) "bad input of reset handshake model, two rounds" $(OWN)/bad/reset_model_two.log \

@@ -67,10 +67,11 @@ global_route -start_incremental
 
 # 1. RESET ROUNDS
 # The compute side's reset request becomes a toggle that the register port
-# echoes, and engine_alive rises at the end of the third round after the
-# internal reset. The register side is unchanged. The two flip-flops that
-# synchronized hresetn, which the compute side no longer reads, hold the
-# round count; they stay on their scan chains. Every flip-flop here has only
+# echoes, and engine_alive rises at the end of the sixth round after the
+# internal reset. The register side is unchanged. The toggle counts the
+# rounds of a pair, and the two flip-flops that synchronized hresetn, which
+# the compute side no longer reads, count the pairs; they stay on their scan
+# chains. Every flip-flop here has only
 # QN, so each register's true value comes from the inverter that the
 # layout already has, or from a new one.
 set rounds_0 {u_job_ctrl.u_sync_request.stage_first\[0\]$_DFF_P_}
@@ -102,16 +103,17 @@ set eco_cells {
   eco_advance      AND2x2_ASAP7_75t_R  {A alive_n B match Y advance}
   eco_round_0      INVx1_ASAP7_75t_R   {A rounds_0_n Y round_0}
   eco_round_1      INVx1_ASAP7_75t_R   {A rounds_1_n Y round_1}
-  eco_last         NOR2x1_ASAP7_75t_R  {A rounds_1_n B round_0 Y last}
-  eco_not_last     NAND2x1_ASAP7_75t_R {A round_1 B rounds_0_n Y not_last}
+  eco_last         AND3x1_ASAP7_75t_R  {A request B round_1 C rounds_0_n Y last}
+  eco_not_last     NAND3x1_ASAP7_75t_R {A request B round_1 C rounds_0_n Y not_last}
   eco_go           AND2x2_ASAP7_75t_R  {A advance B last Y go}
   eco_step         AND2x2_ASAP7_75t_R  {A advance B not_last Y step}
   eco_alive_next   OA21x2_ASAP7_75t_R  {A1 alive A2 go B running Y alive_next}
   eco_toggle       XOR2x1_ASAP7_75t_R  {A request B step Y toggle}
   eco_request_next AND2x2_ASAP7_75t_R  {A toggle B running Y request_next}
-  eco_count_0      XOR2x1_ASAP7_75t_R  {A round_0 B step Y count_0}
+  eco_pair_end     AND2x2_ASAP7_75t_R  {A step B request Y pair_end}
+  eco_count_0      XOR2x1_ASAP7_75t_R  {A round_0 B pair_end Y count_0}
   eco_round_0_next AND2x2_ASAP7_75t_R  {A count_0 B running Y round_0_next}
-  eco_carry        AND2x2_ASAP7_75t_R  {A step B round_0 Y carry}
+  eco_carry        AND2x2_ASAP7_75t_R  {A pair_end B round_0 Y carry}
   eco_count_1      XOR2x1_ASAP7_75t_R  {A round_1 B carry Y count_1}
   eco_round_1_next AND2x2_ASAP7_75t_R  {A count_1 B running Y round_1_next}
 }
@@ -330,8 +332,8 @@ check_supply_pins
 
 # NAMES
 # The registers take the names of the mended RTL's synthesis.
-[eco_inst $rounds_0] rename {u_job_ctrl.reset_rounds\[0\]$_DFFE_PP_}
-[eco_inst $rounds_1] rename {u_job_ctrl.reset_rounds\[1\]$_DFFE_PP_}
+[eco_inst $rounds_0] rename {u_job_ctrl.reset_pairs\[0\]$_DFFE_PP_}
+[eco_inst $rounds_1] rename {u_job_ctrl.reset_pairs\[1\]$_DFFE_PP_}
 [eco_inst {u_job_ctrl.u_sync_request.stage_first\[1\]$_DFF_P_}] rename {u_job_ctrl.u_sync_request.stage_first\[0\]$_DFF_P_}
 [eco_inst {u_job_ctrl.u_sync_request.stage_first\[2\]$_DFF_P_}] rename {u_job_ctrl.u_sync_request.stage_first\[1\]$_DFF_P_}
 

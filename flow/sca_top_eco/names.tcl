@@ -11,8 +11,8 @@ foreach net [$block getNets] {
   $net rename ${name}_net
   incr renamed
 }
-if {$renamed != 16} {
-  error "names: $renamed nets renamed, 16 expected"
+if {$renamed != 17} {
+  error "names: $renamed nets renamed, 17 expected"
 }
 puts "names: $renamed nets renamed"
 file mkdir build/sca_top_eco/names

@@ -33,9 +33,9 @@ module model_sync #(
 endmodule
 
 // COMPUTE SIDE
-// ROUNDS selects the handshake of the reset rounds ECO; without it, the
-// handshake of the frozen RTL, which clears its request while both domains
-// are in reset.
+// ROUNDS (even) selects the handshake of the reset rounds ECO; without it,
+// the handshake of the frozen RTL, which clears its request while both
+// domains are in reset.
 module model_compute (
   input  logic       clk,
   input  logic       rst_n,
@@ -54,19 +54,21 @@ module model_compute (
   model_sync #(.WIDTH(3)) u_sync (.clk(clk), .d(from_register), .q({request_sync, reset_ack_sync, hresetn_sync}));
 
 `ifdef ROUNDS
-  logic [1:0] reset_rounds;
+  localparam int PAIRS = `ROUNDS / 2;
+  logic [1:0] reset_pairs;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_alive <= 1'b0;
       reset_request <= 1'b0;
-      reset_rounds <= '0;
+      reset_pairs <= '0;
     end else if (!engine_alive && reset_ack_sync == reset_request) begin
-      if (reset_rounds == 2'(`ROUNDS - 1))
+      if (reset_pairs == 2'(PAIRS - 1) && reset_request)
         engine_alive <= 1'b1;
       else begin
         reset_request <= !reset_request;
-        reset_rounds <= reset_rounds + 2'd1;
+        if (reset_request)
+          reset_pairs <= reset_pairs + 2'd1;
       end
     end
   end
