@@ -157,7 +157,9 @@ check runs every bench run again on the synthesized and final netlists, and
        ``rst_n`` has no minimum width beyond one ``clk`` period.
      - top bench ``test=compute_reset`` seed 2 (pulses across one and two edges, each at
        four phases of ``hclk``), ``test=pulse_start`` (three resets in quick succession
-       with ``hresetn`` during the second, swept over the phases of both clocks)
+       with ``hresetn`` during the second, and three with ``hresetn`` high and the third
+       twelve to seventeen cycles after the first one's R + 3, swept over the phases
+       of both clocks), ``make own-reset-states``
    * - 18
      - ``hresetn`` at the ``hclk`` edge after the data phase of START cleared the request
        and the configuration before the compute side had taken them. At some phases of

@@ -661,7 +661,7 @@ the column is empty no bench test sets up the case.
        ``hresetn`` low during the second reset as well, for any number of resets in a
        row, and for a reset that comes a few cycles after ``ENGINE_RESET`` has cleared
        from the one before. A START withdrawn with ``ABORTED`` never runs.
-     - ``test=pulse_start``
+     - ``test=pulse_start``, and ``make own-reset-states`` for the handshake
    * - ``ENGINE_RESET`` rising in the data phase of START
      - OKAY, no job starts, ``ABORTED`` is set and ``BUSY`` stays clear. A status read
        in the next data phase returns ``ENGINE_RESET`` and ``ABORTED``. This holds for

@@ -203,3 +203,109 @@ on that short and on two M2 spacings and seven end-of-line marks at
 ``eco_hold_24_d`` (to ``net15984``) and ``eco_hold_30_d`` (to ``net19404``). The
 next step is to route the neighbour of each mark again with the hold net, or to
 move the three buffers, in the reroute stage.
+
+Six rounds
+----------
+
+Three rounds were too few. With ``hresetn`` high, a first compute reset
+across one ``clk`` edge, a second of five cycles right after its R + 3 and a
+third across one edge twelve cycles later, the third reset's rounds ended at
+16.88, 17.82 and 19.70 ns on echoes of the second reset's toggle changes,
+sampled by the register port before the third reset began. ``engine_alive``
+rose before the register port had seen the third reset, and the START that
+it then withdrew with ``ABORTED`` reached the compute side and was taken. The
+internal reset clears the toggle, so a reset can add a change to those still
+in the synchronizers and ``reset_ack``, and after resets in quick succession
+more than one round can end on echoes from before the last one. The two-clock
+model's random resets and the bench's reset triples did not reach the case.
+The bench's ``test=pulse_start`` now ends with 400 tries of three compute
+resets with ``hresetn`` high: across one edge, then three to six cycles from
+zero to two cycles after the first one's R + 3, then across one edge twelve
+to seventeen cycles after that, with a START or a status read in every free
+``hclk`` cycle, swept over the phases of both clocks. Every failing try had
+its third reset 12 or 13 cycles after the first one's R + 3.
+
+A search of every state of a model of the handshake now sets the count
+(``scripts/own/reset_handshake_states.py``, ``make own-reset-states``). The
+model holds both sides' registers and the six crossings; a synchronizer's first
+stage may take the old value of an input that changed at the source's latest
+edge, the two clocks' edges come in every order, and either domain may be reset
+at any edge. Tags that are not hardware mark the register port's samples of
+``engine_alive`` taken since the latest compute reset and the start request
+values launched after such a sample read it low. The search fails when
+``engine_alive`` rises, or a job is taken, on a start request without that tag,
+and checks that every reachable state brings ``engine_alive`` high once resets
+stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rounds
+     - result
+   * - 1
+     - fails after 1 edge
+   * - 2
+     - fails after 7 edges
+   * - 3 (the ECO as laid out at commit b92735b)
+     - fails after 10 edges: two resets, and three rounds that end on echoes of
+       toggle values from before the second
+   * - 4
+     - fails after 13 edges
+   * - 5
+     - fails after 16 edges
+   * - 6
+     - passes, 50,030 states, 6 s
+
+The job control counts six rounds with the toggle and a two-bit pair count
+(``reset_pairs``), so the ECO keeps the two flip-flops of the removed
+``hresetn`` synchronizer and needs no new register. Its gate edits grow from
+16 to 17 cells: the last round's decode becomes an AND3 of the toggle and the
+pair count, and ``eco_pair_end`` (AND2 of the round step and the toggle)
+advances the count. The cells' next-state functions equal the RTL's over all
+64 values of their six inputs (a truth-table comparison run here, not
+committed); sign-off's equivalence check has not yet seen them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - three rounds
+     - six rounds
+   * - state search (``make own-reset-states``)
+     - fails (``make own-bad-reset-states``)
+     - passes
+   * - two-clock model, 800 seeds (``make own-reset-model``)
+     - 800 of 800 pass
+     - 800 of 800 pass; two rounds fail 5 of 200
+   * - four-state check on the patched RTL
+     - passes
+     - passes (power-up accesses and one job)
+   * - top bench, twelve runs on the patched copy (Verilator)
+     - pass
+     - pass
+   * - top bench ``test=pulse_start``, 400 tries of three resets with ``hresetn``
+       high (the run's own draw, and seeds 1 to 4)
+     - fails 3 of 400 (4, 5, 6 and 4 of 400)
+     - passes
+
+Routing marks at the hold buffers
+---------------------------------
+
+The reroute stage of commit b92735b routed again only the hold-stage net of
+each short and read no violation but shorts, so the neighbours kept their
+wires and the router left one short and nine spacing and end-of-line marks
+at them, which sign-off's LVS and routing checks failed. The mend and reroute
+stages now share ``flow/sca_top_eco/markers.tcl``, which reads every violation
+of a router report. A violation between signal nets sends all its nets, the
+neighbour too, to be routed again inside one guide a layer over its pins'
+box; one with a supply net sends only its nets that the ECO's stages made or
+connected, since the 317 spacings between the rails and the trunk's clock
+stubs were on the frozen top as well. The mend reads the ECO route's report
+in place of the two nets that it named before, and the reroute reads the
+mend's, routes with two more iterations and stops if its own report still
+holds a violation on a signal net.
+
+Not run: the build folder of this run was empty, so the frozen top, which the
+ECO edits, is built again from its flow first, and the ECO's stages, the
+reroute and sign-off have not run on the six-round ECO. The last finished
+layout is that of the flow of commit b92735b, with three rounds.
