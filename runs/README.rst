@@ -164,13 +164,15 @@ stay in the build folder and are not kept.
        them and gives the trunk rule a legal M7 width; sign-off passes 27
        checks and fails one pin's slew, with five clock pins open
    * - Top: the reset rounds ECO (``top_reset_rounds.rst``)
-     - 13c3d9a to b92735b
-     - the compute side waits for three round trips of a reset toggle instead of
+     - 13c3d9a to 0927f3a
+     - the compute side waits for round trips of a reset toggle instead of
        an acknowledge that a clear under both resets could split; the ECO on the
        frozen top's database mends its slew and clock slew; a hold stage takes
        flat hold at FF from -1.1 to +4.8 ps; the first short is gone, and
        sign-off fails on one short at a hold buffer's output that the reroute
-       stage left
+       stage left; three rounds let a withdrawn START run after three resets,
+       and a search of every state of the handshake sets six, which is not
+       laid out yet
 
 Figures of the level runs
 -------------------------
