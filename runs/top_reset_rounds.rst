@@ -287,6 +287,15 @@ committed); sign-off's equivalence check has not yet seen them.
        high (the run's own draw, and seeds 1 to 4)
      - fails 3 of 400 (4, 5, 6 and 4 of 400)
      - passes
+   * - sign-off's function checks, ``--only lock,design,bench,coverage,mutants``
+     - (CI on commit 559dd33: pass)
+     - pass: bench 16 of 16 items, coverage, mutants with the same five survivors
+       as the frozen top's run (49 min at three cores, on commit 8de6970)
+   * - sign-off's gate runs on the synthesized netlist, ``--only gatesim`` with
+       the tile's tree-stage views
+     - not run
+     - the synthesized netlist's 12 items pass, ``test=pulse_start`` in 16 to 18 s
+       a run; the final netlist's item fails for want of a layout
 
 Routing marks at the hold buffers
 ---------------------------------
